@@ -1,0 +1,81 @@
+kind = "block"
+kit = "asap7"
+cells = 96000                          # twice the estimate of 48,000 instances
+
+[limits]
+ir_drop_pct = 2.4                      # 3% per rail at 1.25 times the workload power
+
+[power]
+macro_mw.fakeregfile_64x64 = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "capture", "mbist", "tap"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["apb_pclk"]
+modes = ["func", "shift", "capture", "mbist", "tap"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["tap_tck"]
+modes = ["func", "shift", "capture", "mbist", "tap"]
+period_ns = 40.0
+uncertainty_ns = [0.008, 0.030]
+
+# PORTS
+[[timing.port]]
+name = ["dec_*"]
+modes = ["func", "capture", "mbist", "tap"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = ["ren_*"]
+modes = ["func", "capture", "mbist", "tap"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["fill_in*"]
+modes = ["func", "capture", "mbist", "tap"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["fill_out*"]
+modes = ["func", "capture", "mbist", "tap"]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["func", "shift", "capture", "mbist", "tap"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# THROUGHPUT AND LATENCY
+[[goal]]
+figure = "bench_uops_per_cycle"
+min = 8.0
+
+[[goal]]
+figure = "bench_empty_queue_latency_cycles"
+max = 5
