@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it, and each row below is a fault that such a case showed, with the fix now
+in the Design plan. The last five rows come from a second reading of the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 32 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - **Row-boundary pairs.** With both sides at full rate the window holds
+       one row at a time. A possible head in slot 7 sits at the window's
+       tail and leaves unfused one cycle before its tail arrives. No pair
+       across rows could fuse at full rate, and after a rename stall some
+       did, depending on its timing.
+     - high
+     - A possible head at the window's tail waits one cycle when the first
+       micro-op in staging is its tail, known from a candidate bit kept in
+       staging. It leaves unfused only when staging is empty. The
+       empty-queue latency becomes at most five edges.
+     - ``fusion`` run, every cross-group pair fused at full rate.
+       ``latency`` run, a head in slot 7 and its tail at once in the next
+       group.
+   * - **Workload misses the banks.** From an empty queue with rename always
+       ready, every group bypasses the banks. Neither the bank path's rate
+       nor the bank power is measured, although the IR limit rests on that
+       power. A plain read credit gives only two reads in three cycles
+       there, 5.33 micro-ops a cycle.
+     - high
+     - The workload adds a phase with rename stalled until the store is
+       full, then both sides at full rate through the banks. The rate
+       figure is the lower of the two steady phases, and the bank phase is
+       the power window. Read issue counts from flops the staging row that
+       leaves in this cycle.
+     - ``workload`` run, ``uops_per_cycle`` at least 8.0 and the power
+       window
+   * - **Store overrun by one row.** With ``dec_ready`` from a flop and
+       ``dec_valid`` held high, two groups are in flight beyond the count,
+       the one in the input register and the one being accepted. From 60
+       stored rows, the group accepted on edge 4 is written as a 65th row
+       over the oldest unread one.
+     - medium
+     - ``dec_ready`` is high only with room for the group in the input
+       register, the group that may be accepted and one more, which is at
+       most 61 stored rows. The input register holds while the store is
+       full.
+     - ``backpressure`` run, no group lost or repeated against the
+       reference model. The bench does not look inside the design, so the
+       store count has no assertion of its own.
+   * - **Pipelining the window loop.** The shift select is a one-cycle
+       recurrence. A register in it lets the window shift only every other
+       cycle, four micro-ops a cycle. At depth 24 the loop is estimated at
+       about 100 ps over 1.111 ns at SS.
+     - high
+     - No stage is added. The fallback is a per-row precompute in staging
+       of the greedy selection and survivor counts for both states of the
+       row's first slot, with replicated select logic of at most about 150
+       legs each. The loop must close at the chosen depth, or the largest
+       depth that closes is used and the size miss is reported.
+     - placed timing at SS of the trial netlist, run record of the loop
+       path
+   * - **BIST start toggle.** After a run the TAP's start toggle stays at 1.
+       A core reset alone clears its ``clk`` copy, so on release a new run
+       starts and the group accepted in the first cycle after the reset is
+       lost. A TAP reset flips the toggle and starts a run in mission mode.
+     - high
+     - BIST is requested by the level ``bist_run``, cleared by
+       ``tap_trst_n`` and Test-Logic-Reset. A run goes on while the
+       synchronized level is high and aborts when it falls, and done
+       returns as a level.
+     - ``reset_core`` run, core reset after a completed run.
+       ``reset_tap`` run, TAP reset during a run.
+   * - **TAP reset without TCK.** With ``tap_tck`` parked and ``tap_trst_n``
+       low, a synchronously reset TAP stays unknown. ``tap_tdo`` and the
+       BIST request are then X after reset, and a gate-level start from all
+       ones launches a run. A synchronized release would also drop the
+       first two TMS bits.
+     - high
+     - The TAP flops are cleared asynchronously by ``tap_trst_n`` and stay
+       off the chains, and ``tap_trst_n`` is timed for recovery and removal
+       against ``tap_tck``.
+     - four-state reset simulation with ``tap_tck`` stopped.
+       ``reset_tap`` run, reading IDCODE from the first TCK edges after
+       release.
+   * - **Handshakes on the first edge of a reset.** When ``rst_n`` falls
+       shortly after an edge, ``dec_ready`` and ``ren_valid`` stay high
+       until the next edge and a transfer lands in a flushed queue. A valid
+       flop behind a clock gate held shut by ``ren_ready`` low keeps
+       ``ren_valid`` high through the reset.
+     - high
+     - ``dec_ready``, ``ren_valid`` and ``apb_pready`` are gated with the
+       synchronized reset, which asserts at once. A reset enters a
+       clock-gate enable where it clears the registers behind that gate,
+       as narrowed by the row on clock-gate enables below.
+     - ``reset_core``, ``reset_apb`` and ``reset_tap`` runs, each reset in
+       mid-traffic and during a rename stall, with an access in the first
+       cycle after release
+   * - **Bank enables in reset.** Synchronous resets leave the macro pins
+       decoded from random state on the first edge of a gate-level start.
+       A start with head equal to tail reads and writes one row in one
+       cycle, and the model flags it, in about one start in 256.
+     - medium
+     - The bank write and read enables are held off while the core reset
+       is asserted, by the same gate as ``scan_en``.
+     - gate-level runs of the bench from random and all-ones starts
+   * - **Results cleared under a valid done.** A core reset clears the BIST
+       results within one ``clk`` edge while the ``tap_tck`` copy of done
+       stays high for two more TCK edges, so a capture can show a failing
+       bank as passing. The counter holding registers have the same fault
+       against APB.
+     - medium
+     - BIST results and done are cleared only by a new run or by the TAP
+       reset, and the holding registers only by a snapshot or by the APB
+       reset.
+     - ``reset_core`` run, status read after the reset. That run has no
+       planted fault, so only done shows that the results survive. A core
+       reset that cleared only the fail bits would still pass it.
+   * - **Fill bus band and macro supply.** Over the macros only M6 is free,
+       and about 420 bits on 437 tracks (328 usable) overflow. Taking the
+       M6 straps out for the bus leaves the macros' M5 straps fed only from
+       M6 straps 48 um apart at the band's edges, about 3.3% drop at 1.25
+       times the power.
+     - high
+     - The band is widened to y 46 to 94, with at most about 310 bits over
+       the macros and the rest on M4 and M6 beside them. M6 straps stay in
+       the band at a wider pitch, with one pair across the macro row. If
+       the band overflows, the bus is spread over the full edge height.
+     - congestion map of the first global route, IR drop map
+   * - **IR limit at the wrong power, with point sources.** Sign-off
+       measures drop at the workload's own power, where 3% at 1.25 times
+       becomes 2.4%. One source point for each bump reads about twice the
+       drop of sources spread over the pad.
+     - high
+     - The locked ``ir_drop_pct`` is 2.4 at the workload power. Sources are
+       spread over each bump's pad. A project script scales the shift
+       power by 1.25 and checks it against 3%.
+     - sign-off IR drop check, shift IR script
+   * - **Size step without layout buffers.** The step from 41,000 to 48,000
+       cells left out the port buffers (2,752), the macro hold buffers
+       (about 3,510 with ``wmask_in`` tied) and the shift hold buffers
+       (about 1,800).
+     - medium
+     - The size is counted at synthesis, and ``WINDOW_DEPTH`` is set there
+       to come nearest 48,000 cells. Layout buffers are reported on top.
+       ``wmask_in`` is tied high.
+     - first synthesis count, run record that sets ``WINDOW_DEPTH``
+   * - **BIST blind to bridges.** March C- writes only all-0 and all-1
+       words, so two bridged bits of a word always hold equal values and
+       the bridge passes.
+     - high
+     - March C- is repeated with seven data backgrounds (solid, then
+       alternating groups of 1, 2, 4, 8, 16 and 32 bits), so each pair of
+       bits in a word differs in at least one background.
+     - ``mbist_fault`` run, bridge planted in bank 6 between bits 10 and 11
+   * - **Two offset bump grids.** VDD and VSS each on a 50 um grid, offset by
+       25 um, put neighbouring bumps 35 um apart and need twice the bumps
+       that a 50 um pitch provides. On the real shared array each bump
+       carries twice the current, the bump, M8 and M9 part of the drop
+       doubles, and the total comes to about 3.4% against 2.4%.
+     - high
+     - One 50 um array with VDD and VSS alternating, sign-off sources only
+       at those bumps, and M8 and M9 straps sized for that spacing.
+     - sign-off IR drop check, shift IR script
+   * - **Fill bus idle in the power window.** The workload that sets the IR
+       drop leaves the 600-bit fill bus idle, which drops about 2 mW in its
+       wires alone, plus its flops. The bit order, the two-cycle latency and
+       the behaviour during core reset of the bus go unchecked.
+     - medium
+     - Random words on ``fill_in`` in each cycle of the power window. All
+       runs check ``fill_out`` against ``fill_in`` two cycles earlier,
+       during core reset and BIST too.
+     - ``workload`` run for the power, all twelve runs for the bus
+   * - **Core reset in all clock-gate enables.** ORing the core reset into
+       every gate enable opens the gates of the counter holding registers
+       and the BIST results, which the core reset does not clear, so they
+       load zeros.
+     - high
+     - Each gate enable takes only the reset that clears the registers
+       behind that gate.
+     - ``reset_core`` run, with a snapshot and a BIST run before the reset
+       and both checked after it
+   * - **Core reset restarts kept work.** A core reset alone returns the
+       ``clk`` side of the BIST controller and of the snapshot handshake to
+       idle while ``bist_run`` and the request toggle stay set. On release
+       a new run or snapshot starts and overwrites the kept results. For
+       the snapshot this happens only after an odd number of snapshots, so
+       a test can pass by chance.
+     - high
+     - The request synchronizers, the acknowledge toggle and a
+       run-completed flag are reset by the APB or TAP reset through its
+       copy in ``clk``, not by the core reset.
+     - ``reset_core`` run, which must take an odd number of snapshots
+       before the reset to show the fault
+
+Two counts in the plan were also corrected: APB has 83 ports, and each
+macro has 208 signal pins and its two supplies.
