@@ -14,6 +14,31 @@ module uoq_counters (
   output reg  [159:0] held_counts
 );
 
+  // EVENT REGISTERS
+  // The events come from the port handshakes, which arrive late in the
+  // cycle, so they are registered before the 32-bit adders.
+  reg [3:0] uops_in_event;
+  reg [3:0] rename_slots_event;
+  reg [3:0] fused_compare_event;
+  reg [3:0] fused_address_event;
+  reg       stall_event;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      uops_in_event       <= 4'd0;
+      rename_slots_event  <= 4'd0;
+      fused_compare_event <= 4'd0;
+      fused_address_event <= 4'd0;
+      stall_event         <= 1'b0;
+    end else begin
+      uops_in_event       <= event_uops_in;
+      rename_slots_event  <= event_rename_slots;
+      fused_compare_event <= event_fused_compare;
+      fused_address_event <= event_fused_address;
+      stall_event         <= event_stall;
+    end
+  end
+
   // EVENT COUNTERS
   reg [31:0] uops_in_count;
   reg [31:0] rename_slots_count;
@@ -29,11 +54,11 @@ module uoq_counters (
       fused_address_count <= 32'd0;
       stall_count         <= 32'd0;
     end else begin
-      uops_in_count       <= uops_in_count + {28'd0, event_uops_in};
-      rename_slots_count  <= rename_slots_count + {28'd0, event_rename_slots};
-      fused_compare_count <= fused_compare_count + {28'd0, event_fused_compare};
-      fused_address_count <= fused_address_count + {28'd0, event_fused_address};
-      stall_count         <= stall_count + {31'd0, event_stall};
+      uops_in_count       <= uops_in_count + {28'd0, uops_in_event};
+      rename_slots_count  <= rename_slots_count + {28'd0, rename_slots_event};
+      fused_compare_count <= fused_compare_count + {28'd0, fused_compare_event};
+      fused_address_count <= fused_address_count + {28'd0, fused_address_event};
+      stall_count         <= stall_count + {31'd0, stall_event};
     end
   end
 
