@@ -371,9 +371,12 @@ arrived. This happens only after a cycle without a decode transfer, or when
 the queue has just emptied. With ``dec_valid`` and ``ren_ready`` held high
 every cross-group pair is fused.
 
-A changed fusion enable reaches the window through a synchronizer. Pairs
-judged during the two to four ``clk`` cycles after the APB write completes
-may follow either setting. Later pairs follow the new setting.
+A changed fusion enable reaches the queue through a synchronizer, two to
+four ``clk`` cycles after the APB write completes. A pair is judged when the
+row of its tail enters the fusion window. Rows that enter the window in
+those cycles may follow either setting, and later rows follow the new one.
+Rows already in the window keep the outcome they were given, even through
+a long rename stall.
 
 Rate and latency
 ~~~~~~~~~~~~~~~~
@@ -607,8 +610,9 @@ Requests that meet
    * - Head at the window's tail, tail in staging
      - The head is held one cycle and the pair fuses.
    * - Fusion enable changed during traffic
-     - Either outcome for pairs judged within four ``clk`` cycles of the
-       write; the new setting afterwards.
+     - Either outcome for pairs whose tail row enters the window within
+       four ``clk`` cycles of the write; the new setting for rows that
+       enter later.
    * - Snapshot requested while busy
      - Ignored.
    * - Snapshot across a core reset
