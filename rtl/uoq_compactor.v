@@ -48,7 +48,7 @@ module uoq_compactor (
   reg [3:0] tails_ahead;
   reg [3:0] ahead [0:LAST];
 
-  function [3:0] count_pairs;
+  function automatic [3:0] count_pairs;
     input [7:1] bits;
     begin
       count_pairs = (({3'd0, bits[1]} + {3'd0, bits[2]}) + ({3'd0, bits[3]} + {3'd0, bits[4]}))

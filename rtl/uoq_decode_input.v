@@ -52,7 +52,7 @@ module uoq_decode_input (
 
   // COMPACTION
   // Output slot k takes the valid input slot with k valid slots ahead of it.
-  function [3:0] count_valid;
+  function automatic [3:0] count_valid;
     input [7:0] bits;
     begin
       count_valid = ({3'd0, bits[0]} + {3'd0, bits[1]} + {3'd0, bits[2]} + {3'd0, bits[3]})

@@ -59,7 +59,7 @@ module uoq_mbist (
   wire last_op   = last_step & (index == 6'd63) & (element == 3'd5) & (background == 3'd6);
 
   // DATA BACKGROUNDS
-  function [63:0] background_word;
+  function automatic [63:0] background_word;
     input [2:0] number;
     begin
       case (number)

@@ -64,7 +64,7 @@ module uoq_window #(
   reg  [REACH-1:0]  among_eight;
   reg  [3:0]        tail_count;
 
-  function [3:0] count_pairs;
+  function automatic [3:0] count_pairs;
     input [8:1] bits;
     begin
       count_pairs = (({3'd0, bits[1]} + {3'd0, bits[2]}) + ({3'd0, bits[3]} + {3'd0, bits[4]}))
