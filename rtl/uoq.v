@@ -1,6 +1,6 @@
 // Micro-op queue with macro-op fusion, top level.
 module uoq #(
-  parameter WINDOW_DEPTH = 16
+  parameter WINDOW_DEPTH = 24
 ) (
   input  wire         clk,
   input  wire         rst_n,
