@@ -10,7 +10,7 @@ SIM := poppy
 EQUIV := eqcheck
 
 # SYNTHESIS
-WINDOW_DEPTH ?= 16
+WINDOW_DEPTH ?= $(shell sed -n 's/.*parameter WINDOW_DEPTH = \([0-9]*\).*/\1/p' rtl/uoq.v)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SYNTH_SDC ?= constraints/uoq_func.sdc
 SYNTH_DIR := build/synth
