@@ -93,17 +93,24 @@ $(RESULTS_DIR)/%.png: flow/picture.tcl $(RESULTS_DIR)/%.def
 	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 \
 	  | tee $(LOG_DIR)/picture_$*.log
 
+# A small picture of a stage for a run record or the README, such as
+# make small_picture PICTURE_STAGE=6_detail_place PICTURE_NAME=runs/trial_placement
+.PHONY: small_picture
+small_picture: $(RESULTS_DIR)/$(PICTURE_STAGE).def
+	PICTURE_RESOLUTION=0.25 PICTURE_NAME=$(PICTURE_NAME) PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture_small.log
+
 # CONTINUOUS INTEGRATION
 # Sign-off's own groups, the layout through global placement and the chain
 # stitch with its rules, equivalence of that netlist, and the early sign-off
 # run on its DEF.
 .PHONY: ci
 ci:
-	signoff run signoff/uoq.toml --only lock,design,bench
+	signoff run signoff/uoq.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci
 	$(MAKE) synth
 	$(MAKE) scan_stitch check_floorplan
 	$(MAKE) equiv-layout
-	signoff run signoff/uoq.toml --early $(RESULTS_DIR)/5_scan_stitch.def
+	signoff run signoff/uoq.toml --early $(RESULTS_DIR)/5_scan_stitch.def -j 12
 
 .PHONY: times clean_pnr
 times:
