@@ -10,9 +10,12 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 
 # SCAN PORTS
-# Outside shift the tester holds scan_in and strobes scan_out only at its own period, so both keep a bound of one
-# core period and no hold check.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay -ignore_clock_latency $core_period -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# Outside shift the tester holds scan_in and reads scan_out at the core
+# rate in capture. Both keep the 40% share of the period that they have in
+# shift, which also gives a chain that ends on a register held constant by
+# case analysis its output delay.
+set scan_delay [expr {0.4 * $core_period}]
+set_input_delay {*}$core -max $scan_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max $scan_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
