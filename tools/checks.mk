@@ -1,0 +1,7 @@
+# Simulator of the project's own checks. The scripts add the sources and
+# plusargs. It runs in four states, with the cell models' specify blocks off
+# and at most three threads.
+CHECK_SIM = $(SIM) sim -nospecify --threads 3 --build-threads 3 --seed 1
+
+# Shift power runs in the router's timing engine.
+CHECK_POWER = $(PNR) -exit
