@@ -118,3 +118,85 @@ times:
 
 clean_pnr:
 	rm -rf $(RESULTS_DIR)
+
+# PROJECT CHECKS
+# The checks that sign-off does not make. They run on CHECK_NETLIST, the
+# routed netlist unless another is named, with its chain file, and the shift
+# power on the DEF and SPEF beside it.
+include tools/checks.mk
+OWN_DIR = build/own
+CHECK_NETLIST ?= $(RESULTS_DIR)/final.v
+CHECK_CHAINS ?= $(RESULTS_DIR)/chains.txt
+SIGNOFF_REPORT ?= build/signoff/uoq/report.json
+CELL_MODELS = $(OWN_DIR)/cell_models.v
+OWN_CHECKS = check-scan-shift check-reset-x check-mbist-gates check-slvt check-shift-ir
+
+.PHONY: own-checks own-cases $(OWN_CHECKS)
+
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $@
+
+# The shift bench also leaves the activity of its last cycles for the power.
+check-scan-shift: $(CELL_MODELS)
+	python3 scripts/check_scan_shift.py --simulator "$(CHECK_SIM)" --cells $(CELL_MODELS) \
+	  --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --log $(OWN_DIR)/scan_shift.log --vcd $(OWN_DIR)/shift.vcd
+
+check-reset-x: $(CELL_MODELS)
+	python3 scripts/check_reset_x.py --simulator "$(CHECK_SIM)" --cells $(CELL_MODELS) \
+	  --log $(OWN_DIR)/reset_x_rtl.log $(RTL_FILES)
+	python3 scripts/check_reset_x.py --simulator "$(CHECK_SIM)" --cells $(CELL_MODELS) \
+	  --log $(OWN_DIR)/reset_x_netlist.log $(CHECK_NETLIST)
+
+check-mbist-gates: $(CELL_MODELS)
+	python3 scripts/check_mbist.py --simulator "$(CHECK_SIM)" --cells $(CELL_MODELS) \
+	  --log-prefix $(OWN_DIR)/mbist $(CHECK_NETLIST)
+
+check-slvt:
+	python3 scripts/check_slvt.py $(CHECK_NETLIST)
+
+check-shift-ir: check-scan-shift
+	SHIFT_DEF=$(CHECK_NETLIST:.v=.def) SHIFT_SPEF=$(CHECK_NETLIST:.v=.spef) SHIFT_VCD=$(OWN_DIR)/shift.vcd \
+	  SHIFT_POWER=$(OWN_DIR)/shift_power.txt $(CHECK_POWER) scripts/shift_power.tcl > $(OWN_DIR)/shift_power.log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/shift_power.log; exit 1; }
+	@tail -1 $(OWN_DIR)/shift_power.log
+	python3 scripts/check_shift_ir.py --report $(SIGNOFF_REPORT) --shift-power $(OWN_DIR)/shift_power.txt \
+	  --def $(CHECK_NETLIST:.v=.def)
+
+# Every check runs, and the target fails if any of them failed.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL own checks:$$failed"; exit 1; fi; \
+	echo "PASS own checks: $(OWN_CHECKS)"
+
+# Each check is seen to fail on its bad input in tests/cases, with the
+# failure that the input was made for. The IR arithmetic is also held to a
+# worked case that passes at exactly 2.400%.
+expect_failure = @echo "--- $(2)"; \
+	if $(1) > $(OWN_DIR)/case.log 2>&1; then status=0; else status=$$?; fi; \
+	cat $(OWN_DIR)/case.log; \
+	if [ $$status -eq 0 ] || ! grep -q -e '$(3)' $(OWN_DIR)/case.log; then \
+	  echo "FAIL own-cases: $(2) did not fail with '$(3)'"; exit 1; \
+	fi
+
+own-cases: $(CELL_MODELS)
+	$(call expect_failure,python3 scripts/check_scan_shift.py --simulator "$(CHECK_SIM)" --cells $(CELL_MODELS) \
+	  --netlist tests/cases/scan_shift_netlist.v --chains tests/cases/scan_shift_chains.txt \
+	  --log $(OWN_DIR)/case_scan_shift.log,scan shift with a wrong length and an extra inversion,SCAN chain 12 FAIL)
+	$(call expect_failure,python3 scripts/check_reset_x.py --simulator "$(CHECK_SIM)" --cells $(CELL_MODELS) \
+	  --log $(OWN_DIR)/case_reset_x.log tests/cases/reset_x_uoq.v,reset with a ready flop that no reset clears,RESET X dec_ready FAIL)
+	$(call expect_failure,python3 scripts/check_mbist.py --simulator "$(CHECK_SIM)" --cells $(CELL_MODELS) \
+	  --macro tests/cases/mbist_faulty_model.v --log-prefix $(OWN_DIR)/case_mbist $(RTL_FILES),memory BIST with an unplanted fault,MBIST bank 0 first failing row FAIL read 0x9)
+	$(call expect_failure,python3 scripts/check_slvt.py tests/cases/slvt_netlist.v,SLVT share of 30%,FAIL check_slvt: SLVT share 30.00%)
+	$(call expect_failure,python3 scripts/check_shift_ir.py --report tests/cases/shift_ir_report.json \
+	  --shift-power tests/cases/shift_power_high.txt,IR drop of 3.15% at the shift power,FAIL check_shift_ir: 3.150%)
+	$(call expect_failure,python3 scripts/check_shift_ir.py --report $(OWN_DIR)/no_such_report.json \
+	  --shift-power tests/cases/shift_power_low.txt,IR drop without a sign-off report,no sign-off figures)
+	@echo "--- IR drop of 2.4% at the shift power"
+	python3 scripts/check_shift_ir.py --report tests/cases/shift_ir_report.json \
+	  --shift-power tests/cases/shift_power_low.txt | tee $(OWN_DIR)/case_shift_ir.log
+	grep -q '^PASS check_shift_ir: 2.400% ' $(OWN_DIR)/case_shift_ir.log
+	@echo "PASS own-cases: every check failed on its bad input"
