@@ -210,6 +210,14 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with
      - ``clk`` in shift mode (10 ns)
      -
      - 4 ns
+   * - ``scan_in``
+     - ``clk`` in the other modes (1.111 ns)
+     - 444 ps
+     -
+   * - ``scan_out``
+     - ``clk`` in the other modes (1.111 ns)
+     -
+     - 444 ps
 
 ``rst_n`` and ``apb_presetn`` are asynchronous and enter through reset
 synchronizers. ``tap_trst_n`` clears the TAP asynchronously and is timed

@@ -40,9 +40,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
 
-# TAP AND SHIFT-MODE PORTS
-# The TAP budgets are the interface specification's; in shift the core
-# ports keep their functional budgets against the tester clock.
+# TAP, SCAN AND SHIFT-MODE PORTS
+# The TAP and scan budgets are the interface specification's; in shift the
+# core ports keep their functional budgets against the tester clock.
 [[timing.port]]
 name = ["tap_tms", "tap_tdi", "tap_trst_n"]
 input_ns = [0.0, 10.0]
@@ -82,6 +82,16 @@ input_ns = [0.0, 4.0]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "capture", "mbist", "tap"]
+input_ns = [0.0, 0.444]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture", "mbist", "tap"]
+output_ns = [0.0, 0.444]
 
 # GENERATED VIEWS
 [[rebuilt]]
