@@ -830,8 +830,7 @@ module uoq_tb;
   endtask
 
   // Reads the status once the run has had its 4,480 operations, and again later if it has not finished.
-  task automatic bist_wait_result(input bit [63:0] expected, string label, input longint start_edge = -1);
-    bit [63:0] status;
+  task automatic bist_wait_done(output bit [63:0] status, input string label, input longint start_edge = -1);
     if (start_edge < 0) begin
       start_edge = bist_reference_edge;
     end
@@ -846,8 +845,96 @@ module uoq_tb;
       repeat (500) @(posedge clk);
     end
     $display("BIST %s: status %016h after %0d clk cycles", label, status, edge_count - start_edge);
+  endtask
+
+  task automatic bist_wait_result(input bit [63:0] expected, string label, input longint start_edge = -1);
+    bit [63:0] status;
+    bist_wait_done(status, label, start_edge);
     if (status !== expected) begin
       fail($sformatf("%s: BIST_STATUS %016h, expected %016h", label, status, expected));
+    end
+  endtask
+
+  // TAP PATHS WITHOUT RUN-TEST/IDLE
+  // A scan entered from Select-DR-Scan and left in Update-DR, so the caller picks the next state.
+  task automatic tap_dr_from_select(input int width, input bit [63:0] data, output bit [63:0] captured);
+    bit tdo;
+    captured = '0;
+    if (tap_state != TAP_SELECT_DR) begin
+      fail($sformatf("bench: DR scan started in TAP state %0d, not Select-DR-Scan", tap_state));
+    end
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < width; i++) begin
+      tap_step(i == width - 1, data[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+  endtask
+
+  task automatic tap_ir_from_select(input bit [3:0] code);
+    bit tdo;
+    if (tap_state != TAP_SELECT_IR) begin
+      fail($sformatf("bench: IR scan started in TAP state %0d, not Select-IR-Scan", tap_state));
+    end
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], tdo);
+    end
+    tap_step(1'b1, 1'b0, tdo);
+  endtask
+
+  // Update-IR and Update-DR go on to Select-DR-Scan with TMS high, never through Run-Test/Idle.
+  task automatic tap_chained_scans(string label);
+    bit tdo;
+    bit [63:0] captured;
+    bit run_level;
+
+    run_level = bist_run_model;
+    tap_to_idle();
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_ir_from_select(IR_IDCODE);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_dr_from_select(32, 64'h0f0f_a5a5, captured);
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("%s: IDCODE read %08h straight after Update-IR, expected %08h", label, captured[31:0],
+                     IDCODE_VALUE));
+    end
+
+    // two DR scans back to back
+    tap_step(1'b1, 1'b0, tdo);
+    tap_dr_from_select(32, 64'hffff_0000, captured);
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("%s: IDCODE read %08h straight after Update-DR, expected %08h", label, captured[31:0],
+                     IDCODE_VALUE));
+    end
+
+    // IR scan straight after a DR scan, then BYPASS
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_ir_from_select(IR_BYPASS);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_dr_from_select(8, 64'h96, captured);
+    if (captured[7:0] !== 8'h2c) begin
+      fail($sformatf("%s: BYPASS shifted out %02h, expected 2c", label, captured[7:0]));
+    end
+
+    // BIST_CTRL written with its present value and captured again at once
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_ir_from_select(IR_BIST_CTRL);
+    for (int scan = 0; scan < 2; scan++) begin
+      tap_step(1'b1, 1'b0, tdo);
+      tap_dr_from_select(1, 64'(run_level), captured);
+      if (captured[0] !== run_level) begin
+        fail($sformatf("%s: BIST_CTRL captured %b after Update-DR, expected %b", label, captured[0], run_level));
+      end
+    end
+    tap_step(1'b0, 1'b0, tdo);
+    if (tap_state != TAP_IDLE) begin
+      fail($sformatf("bench: chained scans ended in TAP state %0d", tap_state));
     end
   endtask
 
@@ -977,6 +1064,29 @@ module uoq_tb;
     end
     $display("snapshot %s: UOPS_IN %0d RENAME_SLOTS %0d FUSED_COMPARE %0d FUSED_ADDRESS %0d STALL_CYCLES %0d", label,
              held[0], held[1], held[2], held[3], held[4]);
+  endtask
+
+  // During traffic the copy can only be bounded by the model counts before the request and after the copy.
+  task automatic snapshot_during_traffic(string label);
+    bit [31:0] value;
+    bit [31:0] low [5];
+    bit [31:0] high [5];
+    apb_write(ADDRESS_SNAPSHOT, 32'h1);
+    for (int index = 0; index < 5; index++) begin
+      low[index] = model_counter(index);
+    end
+    apb_expect(ADDRESS_UOPS_IN, 32'h0);
+    snapshot_wait_idle(label);
+    for (int index = 0; index < 5; index++) begin
+      high[index] = model_counter(index);
+    end
+    for (int index = 0; index < 5; index++) begin
+      apb_read(counter_address(index), value);
+      if (value < low[index] || value > high[index]) begin
+        fail($sformatf("%s: counter at %03h snapshot %0d outside %0d to %0d", label, counter_address(index), value,
+                       low[index], high[index]));
+      end
+    end
   endtask
 
   task automatic expect_holding(input bit [31:0] held [5], string label);
@@ -1115,6 +1225,33 @@ module uoq_tb;
   // Unrelated micro-op: class none and registers far from the pair registers.
   function automatic void put_plain(inout bit [511:0] uops, inout bit [63:0] sides, input int slot);
     put_slot(uops, sides, slot, build_uop(6'd40 + 6'(slot), 6'd50, 6'd51), build_side(3'd0));
+  endfunction
+
+  // Four fusible pairs, one kind each, the tail fed through source 1, source 2 or both.
+  function automatic void pair_group(output bit [511:0] uops, output bit [63:0] sides);
+    bit [5:0] destination;
+    bit [5:0] source1;
+    bit [5:0] source2;
+    bit address;
+    empty_script_group(uops, sides);
+    for (int pair = 0; pair < 4; pair++) begin
+      address = pick(STREAM_TEST, 2) == 1;
+      destination = 6'd20 + 6'(pair);
+      source1 = 6'd33;
+      source2 = 6'd34;
+      case (pick(STREAM_TEST, 3))
+        0: source1 = destination;
+        1: source2 = destination;
+        default: begin
+          source1 = destination;
+          source2 = destination;
+        end
+      endcase
+      put_slot(uops, sides, 2 * pair, build_uop(destination, 6'd1, 6'd2),
+               build_side(address ? CLASS_ADDRESS_HEAD : CLASS_COMPARE_HEAD));
+      put_slot(uops, sides, 2 * pair + 1, build_uop(6'd28 + 6'(pair), source1, source2),
+               build_side(address ? CLASS_MEMORY_TAIL : CLASS_BRANCH_TAIL));
+    end
   endfunction
 
   function automatic void push_script(bit [511:0] uops, bit [63:0] sides);
@@ -1384,6 +1521,10 @@ module uoq_tb;
   task automatic test_backpressure();
     longint groups_before;
     int accepted;
+    int plain_count;
+    int waited;
+    bit [511:0] uops;
+    bit [63:0] sides;
 
     slot_percent = 100;
     head_percent = 15;
@@ -1413,13 +1554,36 @@ module uoq_tb;
     ren_percent = 50;
     cycles(300);
     drain("backpressure");
+
+    // Rename stalled over windows full of pairs, so that sixteen slots leave in one cycle when it
+    // resumes. A lone row of one to eight micro-ops before each stall moves the window position.
+    for (int burst = 0; burst < 30; burst++) begin
+      plain_count = 1 + pick(STREAM_TEST, 8);
+      empty_script_group(uops, sides);
+      for (int slot = 0; slot < plain_count; slot++) begin
+        put_plain(uops, sides, slot);
+      end
+      push_script(uops, sides);
+      wait_quiet();
+      ren_percent = 0;
+      for (int group = 0; group < 6; group++) begin
+        pair_group(uops, sides);
+        push_script(uops, sides);
+      end
+      waited = 0;
+      while ((script_uops.size() > 0 || dec_valid === 1'b1) && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      cycles(8 + pick(STREAM_TEST, 8));
+      ren_percent = 100;
+      wait_quiet();
+    end
+    drain("backpressure");
   endtask
 
   task automatic test_apb();
-    bit [31:0] value;
     bit [31:0] held [5];
-    bit [31:0] low [5];
-    bit [31:0] high [5];
     bit [11:0] unmapped [9] = '{12'h008, 12'h00C, 12'h024, 12'h028, 12'h100, 12'h800, 12'hFFC, 12'h03C, 12'h02C};
     bit [11:0] misaligned [5] = '{12'h001, 12'h002, 12'h003, 12'h011, 12'h016};
 
@@ -1468,22 +1632,7 @@ module uoq_tb;
 
     // a counter read while busy returns zero
     traffic(80, 60, 85, 100);
-    apb_write(ADDRESS_SNAPSHOT, 32'h1);
-    for (int index = 0; index < 5; index++) begin
-      low[index] = model_counter(index);
-    end
-    apb_expect(ADDRESS_UOPS_IN, 32'h0);
-    snapshot_wait_idle("during traffic");
-    for (int index = 0; index < 5; index++) begin
-      high[index] = model_counter(index);
-    end
-    for (int index = 0; index < 5; index++) begin
-      apb_read(counter_address(index), value);
-      if (value < low[index] || value > high[index]) begin
-        fail($sformatf("apb: counter at %03h snapshot %0d outside %0d to %0d", counter_address(index), value,
-                       low[index], high[index]));
-      end
-    end
+    snapshot_during_traffic("apb during traffic");
 
     // a second request while busy is ignored
     apb_write(ADDRESS_SNAPSHOT, 32'h1);
@@ -1535,10 +1684,20 @@ module uoq_tb;
     bist_set(1'b0);
     expect_traffic(10, 200, "after BIST");
 
-    // snapshot, then a core reset during a rename stall
+    // Three snapshots, so the request and acknowledge toggles are left set, the last with the queue
+    // idle. A core reset that disturbed the handshake would then copy the counters again.
     traffic(70, 60, 85, 300);
+    snapshot_during_traffic("first of three");
+    traffic(70, 60, 85, 200);
+    snapshot_during_traffic("second of three");
+    traffic(70, 60, 85, 200);
     drain("reset_core");
-    snapshot_exact("before the core reset", held);
+    snapshot_exact("third of three, queue idle", held);
+    if (held[0] == 0 || held[4] == 0) begin
+      fail("reset_core: snapshot before the core reset holds no micro-ops or no stall");
+    end
+
+    // core reset during a rename stall
     apb_write(ADDRESS_CTRL, 32'h1);
     ren_percent = 0;
     traffic(80, 0, 90, 60);
@@ -1554,6 +1713,9 @@ module uoq_tb;
     apb_expect(ADDRESS_SNAPSHOT, 32'h0);
     apb_expect(ADDRESS_CTRL, 32'h1);
     apb_write(ADDRESS_CTRL, 32'h3);
+    traffic(70, 60, 85, 300);
+    expect_holding(held, "300 cycles after the core reset");
+    apb_expect(ADDRESS_SNAPSHOT, 32'h0);
 
     // a snapshot taken during a core reset copies zeros
     traffic(70, 70, 85, 300);
@@ -1567,10 +1729,21 @@ module uoq_tb;
     traffic(70, 50, 85, 300);
     drain("reset_core");
     snapshot_exact("after the core reset", held);
+
+    // fifth snapshot taken with the queue idle, then a core reset alone
+    core_reset_assert();
+    cycles(20);
+    core_reset_release();
+    cycles(10);
+    expect_holding(held, "after a core reset of an idle queue");
+    apb_expect(ADDRESS_SNAPSHOT, 32'h0);
+    traffic(70, 60, 85, 200);
+    expect_holding(held, "200 cycles after that reset");
+    drain("reset_core");
+    snapshot_exact("counters after the last core reset", held);
   endtask
 
   task automatic test_reset_apb();
-    bit [31:0] value;
     bit [31:0] held [5];
     bit [31:0] zeros [5] = '{0, 0, 0, 0, 0};
     real release_time;
@@ -1583,12 +1756,15 @@ module uoq_tb;
     ren_percent = 80;
     slot_percent = 85;
     cycles(300);
-    apb_write(ADDRESS_SNAPSHOT, 32'h1);
-    snapshot_wait_idle("before the APB reset");
-    apb_read(ADDRESS_UOPS_IN, value);
-    if (value == 0) begin
+    drain("reset_apb");
+    snapshot_exact("before the APB reset", held);
+    if (held[0] == 0) begin
       fail("reset_apb: snapshot before the APB reset is empty");
     end
+    dec_on = 1'b1;
+    dec_percent = 80;
+    ren_percent = 80;
+    cycles(100);
 
     // APB reset alone in mid-traffic, with an access attempted during it
     @(posedge apb_pclk);
@@ -1673,6 +1849,7 @@ module uoq_tb;
     tap_scan_dr(4, 64'h9, captured);
     tap_load_ir(IR_BIST_CTRL);
     tap_scan_dr(1, 64'h0, captured);
+    tap_chained_scans("after the reset at the start");
 
     // TAP reset during a run, with TCK stopped
     bist_set(1'b1);
@@ -1697,6 +1874,7 @@ module uoq_tb;
     tap_trst_n = 1'b1;
     #(9.0);
     tap_read_idcode_after_reset("after tap_trst_n");
+    tap_chained_scans("after tap_trst_n");
 
     // the aborted run never completes
     while (edge_count < start_edge + BIST_OPERATIONS + 600) begin
@@ -1722,6 +1900,7 @@ module uoq_tb;
 
   task automatic test_mbist();
     longint start_edge;
+    bit [63:0] status;
 
     head_percent = 20;
     fuse_percent = 50;
@@ -1745,9 +1924,19 @@ module uoq_tb;
     bist_set(1'b1);
     bist_expect_status(64'h0, "during the run");
     bist_wait_result(64'h1, "no fault");
+
     bist_set(1'b0);
     expect_traffic(20, 300, "after BIST");
     bist_expect_status(64'h1, "after bist_run cleared");
+    traffic(80, 70, 85, 300);
+
+    // a second run starts from cleared results
+    traffic(80, 70, 85, 200);
+    bist_set(1'b1);
+    bist_expect_status(64'h0, "during the second run");
+    bist_wait_result(64'h1, "second run");
+    bist_set(1'b0);
+    expect_traffic(20, 300, "after the second run");
     traffic(80, 70, 85, 300);
   endtask
 
@@ -1769,6 +1958,17 @@ module uoq_tb;
     bist_set(1'b1);
     bist_expect_status(64'h0, "during the run");
     bist_wait_result(expected, "planted faults");
+
+    // Core reset alone with bist_run still set. The status is read within the time of a run, so a
+    // restarted run would show as done cleared.
+    core_reset_assert();
+    cycles(30);
+    core_reset_release();
+    dec_percent = 25;
+    cycles(20);
+    bist_expect_status(expected, "after a core reset with bist_run set");
+    cycles(BIST_OPERATIONS);
+    bist_expect_status(expected, "a run later");
     bist_set(1'b0);
     expect_traffic(10, 400, "after BIST");
 
