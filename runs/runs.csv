@@ -4,3 +4,4 @@ r01_depth20,fe1c2bd,synthesis,20,31474,,,,,,6658.7,
 r01_depth24,b11260a,synthesis,24,32622,,,,,,6875.0,depth chosen; 1.1% SLVT
 r02_mutants,f9027d0,bench,24,,,,,,,,mutant bench did not build; functions made automatic
 r03_trial,3c6bff2,detailed placement,24,34604,0.138,0,0.010,,,7733,ideal clocks; SS setup and FF hold
+r04_mutants,15f9b6c,bench,24,,,,,,,,mutants pass; 4 survivors (3 shown equal by scratch proofs and 1 listed)
