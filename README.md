@@ -31,6 +31,9 @@ and wires estimated from placement, not sign-off timing.
 | Utilization | 46% | 40.7% placed in the plan's 180 x 105 um core | floorplan rule check | pending until RTL freeze |
 | Scan | 24 chains within two flops | 24 chains of 285 or 286 | floorplan rule check | met at placement |
 | Equivalence, placed netlist with chains against the RTL | proved | proved | `make equiv-layout` | met |
+| Bench, twelve runs on the RTL | pass | pass | `signoff --only bench` at 15f9b6c | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; one survivor without a test | `runs/r04_mutants.rst`, at 15f9b6c | met, one listed miss |
+| Coverage of lines and branches | 90% | pass | `signoff --only coverage` at f9027d0 | met, not yet in CI |
 | Modes func, shift, capture, mbist, tap | closed | constraints written; early sign-off run | `signoff run --early` | not routed |
 | Static IR drop, 3% at 1.25 times power | 2.4% at workload power | not run | | open |
 | DRC, LVS, antennas | clean | not run | | open |
@@ -82,3 +85,6 @@ and scan rule check, equivalence of the stitched netlist with the RTL, and
   from the measured placed area at RTL freeze (`signoff/pending`).
 - The figures that rest on the register file's typical-only Liberty view are
   estimates.
+- One mutant survives without a test: the hold-off of bank 2's enables in
+  scan shift, which no bench run can drive without shifting the chains of
+  the netlist (`runs/r04_mutants.rst`).
