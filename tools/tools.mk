@@ -56,3 +56,8 @@ equiv-layout: $(SYNTH_DIR)/uoq_ref_layout.v $(LAYOUT_NETLIST)
 	tclsh tools/equiv.tcl $(EQUIV_DIR)/layout $(SYNTH_DIR)/uoq_ref_layout.v $(LAYOUT_NETLIST) $(SYNTH_DIR)/stages scan
 	cd $(EQUIV_DIR)/layout && $(EQUIV) --config job.yaml > run.txt 2>&1 || { tail -5 run.txt; exit 1; }
 	@tail -1 $(EQUIV_DIR)/layout/run.txt
+
+# CLOCK TREE
+# The skew bound is an option of this router's tree builder only; the flow
+# takes the value from CTS_MAX_SKEW in its settings.
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
