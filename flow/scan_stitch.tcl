@@ -116,15 +116,17 @@ proc centre {points} {
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
+# A net never takes the name of a cell, because the netlist written from
+# the database would then declare one name twice.
 set buffers 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
-  set trunk_net [odb::dbNet_create $block scan_enable_chain$chain]
+  set trunk_net [odb::dbNet_create $block scan_enable_chain${chain}_trunk]
   set leaves {}
   for {set first 0} {$first < [llength $members]} {incr first $fanout} {
     set group [lrange $members $first [expr {$first + $fanout - 1}]]
     set leaf [llength $leaves]
-    set leaf_net [odb::dbNet_create $block scan_enable_chain${chain}_leaf$leaf]
+    set leaf_net [odb::dbNet_create $block scan_enable_chain${chain}_leaf${leaf}_out]
     set buffer [odb::dbInst_create $block $buffer_master scan_enable_chain${chain}_leaf$leaf]
     [$buffer findITerm A] connect $trunk_net
     [$buffer findITerm Y] connect $leaf_net
@@ -180,7 +182,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       if {$clock ne $previous_clock || $gap > $distance} {
         set name scan_lockup_chain${chain}_$position
         set latch [odb::dbInst_create $block $latch_master $name]
-        set latch_net [odb::dbNet_create $block $name]
+        set latch_net [odb::dbNet_create $block ${name}_q]
         [$latch findITerm D] connect $source
         [$latch findITerm CLK] connect $previous_clock_net
         [$latch findITerm Q] connect $latch_net
