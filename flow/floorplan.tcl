@@ -55,7 +55,15 @@ set macro_pitch [expr {306 * $site_width}]
 set channel_width [expr {$macro_pitch - $macro_width}]
 set west_strip 20.0
 set first_macro_x [expr {$core_left + round(($west_strip + $channel_width) / $site_width) * $site_width}]
-set macro_y [expr {$core_bottom + round(58.0 / $row_height) * $row_height}]
+
+# The macros' M4 pins sit on a 48 nm pitch from the macro's edge, so the
+# macro must start on the M4 track grid or the router finds no access to
+# its pins. The row steps down from y 58 um to the first row edge on it.
+set macro_row [expr {round(58.0 / $row_height)}]
+while {round(($core_bottom + $macro_row * $row_height) * 1000) % 48 != 0} {
+  incr macro_row -1
+}
+set macro_y [expr {$core_bottom + $macro_row * $row_height}]
 
 set column_left {}
 foreach bank $bank_order position {0 1 2 3 4 5 6 7 8} {
