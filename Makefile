@@ -75,6 +75,70 @@ $(REPORTS_DIR)/6_detail_place_func_%.rpt: flow/report_timing.tcl $(RESULTS_DIR)/
 	CORNERS=$* REPORT_STAGE=6_detail_place $(PNR) -exit flow/report_timing.tcl 2>&1 | tee $@.log
 	grep -v '^read \|^generated-by\|^\[INFO' $@.log > $@
 
+# ROUTING STAGES
+# Clock trees, global and detailed routing and the finished database, each
+# in the style of the placement stages. The routed GDS is merged by KLayout.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+ROUTE_FILES = flow/route_setup.tcl $(FLOW_FILES)
+
+$(RESULTS_DIR)/7_cts.odb: flow/cts.tcl $(RESULTS_DIR)/6_detail_place.odb $(SDC_FILES) $(ROUTE_FILES)
+	$(call stage,7_cts,cts)
+
+$(RESULTS_DIR)/8_global_route.odb: flow/global_route.tcl $(RESULTS_DIR)/7_cts.odb $(SDC_FILES) $(ROUTE_FILES)
+	$(call stage,8_global_route,global_route)
+
+$(RESULTS_DIR)/9_detail_route.odb: flow/detail_route.tcl $(RESULTS_DIR)/8_global_route.odb $(SDC_FILES) $(ROUTE_FILES)
+	$(call stage,9_detail_route,detail_route)
+
+$(RESULTS_DIR)/final.odb: flow/finish.tcl $(RESULTS_DIR)/9_detail_route.odb $(SDC_FILES) $(ROUTE_FILES)
+	$(call stage,final,finish)
+
+$(RESULTS_DIR)/final.gds: flow/gds_merge.py $(RESULTS_DIR)/final.def
+	/usr/bin/time -f "gds_merge %e s %M kB" -o $(LOG_DIR)/gds_merge.time \
+	$(PYTHON) flow/gds_merge.py $(RESULTS_DIR)/final.def $@ 2>&1 | tee $(LOG_DIR)/gds_merge.log
+
+$(RESULTS_DIR)/8_global_route.segments: $(RESULTS_DIR)/8_global_route.odb ;
+$(RESULTS_DIR)/9_detail_route.spef: $(RESULTS_DIR)/9_detail_route.odb ;
+$(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.odb ;
+
+.PHONY: cts global_route detail_route finish gds route
+cts: $(RESULTS_DIR)/7_cts.odb
+global_route: $(RESULTS_DIR)/8_global_route.odb
+detail_route: $(RESULTS_DIR)/9_detail_route.odb
+finish: $(RESULTS_DIR)/final.odb
+gds: $(RESULTS_DIR)/final.gds
+route: gds route_timing route_pictures
+
+# ROUTED TIMING
+# Setup at the slow corner and hold at the fast one with propagated clocks,
+# each corner alone, with the clock arrivals at registers, port registers
+# and macros.
+ROUTE_TIMING = $(foreach stage,7_cts 8_global_route 9_detail_route final,\
+  $(REPORTS_DIR)/$(stage)_func_slow.rpt $(REPORTS_DIR)/$(stage)_func_fast.rpt)
+timing_report = CORNERS=$* REPORT_STAGE=$(1) $(PNR) -exit flow/report_timing.tcl 2>&1 | tee $@.log; \
+	grep -v '^read \|^generated-by\|^\[INFO' $@.log > $@
+TIMING_FILES = flow/report_timing.tcl scripts/clock_report.tcl $(FUNC_SDC)
+
+.PHONY: route_timing
+route_timing: $(ROUTE_TIMING)
+$(REPORTS_DIR)/7_cts_func_%.rpt: $(RESULTS_DIR)/7_cts.odb $(TIMING_FILES)
+	$(call timing_report,7_cts)
+$(REPORTS_DIR)/8_global_route_func_%.rpt: $(RESULTS_DIR)/8_global_route.odb $(TIMING_FILES)
+	$(call timing_report,8_global_route)
+$(REPORTS_DIR)/9_detail_route_func_%.rpt: $(RESULTS_DIR)/9_detail_route.spef $(TIMING_FILES)
+	$(call timing_report,9_detail_route)
+$(REPORTS_DIR)/final_func_%.rpt: $(RESULTS_DIR)/final.spef $(TIMING_FILES)
+	$(call timing_report,final)
+
+# ROUTED PICTURES
+# The layout of the finished database, and a map of the global route's use
+# of the free tracks with its figures by layer.
+.PHONY: route_pictures
+route_pictures: $(RESULTS_DIR)/final.png $(RESULTS_DIR)/8_global_route_congestion.png
+$(RESULTS_DIR)/8_global_route_congestion.png: flow/congestion_map.py $(RESULTS_DIR)/8_global_route.segments
+	$(PYTHON) flow/congestion_map.py $(RESULTS_DIR)/8_global_route.segments $(RESULTS_DIR)/8_global_route.def $@ \
+	  2>&1 | tee $(REPORTS_DIR)/8_global_route_track_use.rpt
+
 # FLOORPLAN AND SCAN RULES
 # The floorplan rules are checked before placement, and the placement and
 # scan rules on the stitched and the legalized design.

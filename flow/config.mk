@@ -38,6 +38,11 @@ export TAPCELL_DISTANCE = 25
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Share of each layer's capacity that global routing leaves to detailed
+# routing, as pairs of layers and share. Smaller shares on M6 cleared most
+# of the fill band's overflow but left the macro row at 123% of what the
+# detailed router can fill, so every layer keeps the stock share.
+export ROUTING_LAYER_ADJUSTMENT = M2-M7 0.25
 
 # SCAN
 # A hop longer than LOCKUP_DISTANCE (um) is taken to change clock branch.
@@ -51,3 +56,37 @@ export SCAN_ENABLE_FANOUT = 32
 export PLACE_DENSITY      = 0.60
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
+
+# ROUTING STAGES
+# Clock trees to the finished database run on eight threads, and routed
+# wires are extracted with the platform's rules.
+export ROUTE_THREADS = 8
+export RCX_RULES     = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# CLOCK TREE
+# Skew is in ps. The tree builder's own options, its bound on skew among
+# them, come from the tools include as CTS_ARGS. The tree is built of LVT
+# buffers alone, as the flops are LVT.
+export CTS_BUFFERS     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW    = 20
+# Each macro's own clock buffer stands this far (um) west of its clock pins.
+# Fed from the net of the nearest register leaf (level 1) the macros were
+# clocked 25 ps after the mean of the registers at the slow corner, and one
+# level higher within 4 ps of it, with 6% fewer hold buffers.
+export CTS_MACRO_BUFFER        = BUFx12f_ASAP7_75t_L
+export CTS_MACRO_BUFFER_OFFSET = 1.5
+export CTS_MACRO_FEED_LEVEL    = 2
+
+# FINISH
+# Fillers of both threshold voltages, so that every gap can match the
+# implant of its neighbours. Supply sources are points of SOURCE_SIZE um on
+# the M9 straps under each bump, at the slow corner's supply.
+export FILL_CELLS   = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                      FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+export SOURCE_SIZE  = 1.6
+export SUPPLY_VOLTS = VDD 0.63 VSS 0
+export GDS_FILES    = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                      $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export GDS_ALLOW_EMPTY = fake.*
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt

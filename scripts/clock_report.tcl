@@ -1,11 +1,4 @@
-# CLOCK ARRIVALS
-# Sourced into a timing session that has one corner, the functional
-# constraints and propagated clocks. For each clock it prints the arrival of
-# the rising edge at the registers, at the registers on port paths and, for
-# clk, at the macros. An arrival is midway between early and late, as
-# sign-off counts it. A section that finds no pin, or a pin without an
-# arrival, stops the report.
-
+# PORT REGISTERS
 # Registers on port paths are found by walking from the interface ports
 # through logic to the first sequential cell on each side.
 set block [ord::get_db_block]
@@ -42,6 +35,7 @@ for {set index 0} {$index < [llength $nets]} {incr index} {
   }
 }
 
+# MACROS
 set macro_names {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -49,10 +43,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ARRIVALS
+# An arrival is taken midway between early and late, as sign-off counts it.
 proc arrival {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
+  # An unclocked pin reads INF or -INF, which Tcl takes for a number.
+  if {![string is double -strict $early] || ![string is double -strict $late] ||
+      [string match -nocase *inf* "$early $late"]} {
     error "clock report: [get_full_name $pin] has no clock arrival"
   }
   return [expr {($early + $late) / 2.0}]
@@ -71,6 +69,7 @@ proc section {clock group arrivals reference} {
     $first $mean $last [expr {$last - $first}] $off]
 }
 
+# REPORT
 puts "CLOCK ARRIVALS, ps, rising edge, corner [lindex $::env(CORNERS) 0]"
 puts [format "%-10s %-16s %6s %9s %9s %9s %9s %9s" clock sinks count first mean last spread off_mean]
 foreach clock {clk apb_pclk tap_tck} {
