@@ -4,9 +4,10 @@ patience = 3
 
 [vars]
 layout = "build/pnr/final"
+netlist = "build/synth/uoq.v"
 
 [files]
-synth = "build/synth/uoq.v"
+synth = "$netlist"
 def = "$layout.def"
 gds = "$layout.gds"
 
