@@ -13,7 +13,10 @@ module uoq_bank (
   input  wire        bist_read_enable,
   input  wire [5:0]  bist_address,
   input  wire [63:0] bist_write_data,
-  output wire [63:0] read_data
+  input  wire        bist_compare,        // this cycle's read data is a BIST read
+  input  wire [63:0] bist_expected_data,
+  output wire [63:0] read_data,
+  output reg         bist_mismatch
 );
 
   // PORT SELECT
@@ -38,5 +41,16 @@ module uoq_bank (
     .raddr_in  (select_read_address),
     .rdata_out (read_data)
   );
+
+  // BIST COMPARE
+  // The mismatch is registered beside the macro to keep the macro's output
+  // delay and the compare off the long wire to the controller. It has no
+  // reset because the controller reads it only in its record stage, and a
+  // compare in flight when a core reset arrives must still be recorded.
+  wire read_differs = |(read_data ^ bist_expected_data);
+
+  always @(posedge clk) begin
+    bist_mismatch <= bist_compare & read_differs;
+  end
 
 endmodule

@@ -10,7 +10,9 @@ module uoq_mbist (
   output wire         bank_read_enable,
   output wire [5:0]   bank_address,
   output wire [63:0]  bank_write_data,
-  input  wire [575:0] bank_read_data,     // bank b at 64*b+63:64*b
+  output wire         bank_compare,       // the banks check their read data
+  output wire [63:0]  bank_expected_data,
+  input  wire [8:0]   bank_mismatch,      // registered in each bank
   output reg          done,
   output reg  [8:0]   fail,
   output reg  [53:0]  fail_row            // bank b at 6*b+5:6*b
@@ -38,14 +40,17 @@ module uoq_mbist (
   reg [5:0] index;
   reg       completed;   // a run finished since the level rose
 
-  reg       check_valid;
-  reg       check_last;
-  reg       check_polarity;
-  reg [2:0] check_background;
-  reg [5:0] check_row;
+  reg        check_valid;
+  reg        check_last;
+  reg [5:0]  check_row;
+  reg [63:0] check_data;   // word the read expects
+
+  reg        record_valid;
+  reg        record_last;
+  reg [5:0]  record_row;
 
   wire abort = ~bist_mode | core_reset | tap_reset;
-  wire start = bist_mode & ~active & ~check_valid & ~completed & ~core_reset & ~tap_reset;
+  wire start = bist_mode & ~active & ~check_valid & ~record_valid & ~completed & ~core_reset & ~tap_reset;
 
   // OPERATION DECODE
   // Elements: 0 w0 up, 1 r0 w1 up, 2 r1 w0 up, 3 r0 w1 down, 4 r1 w0 down, 5 r0 up.
@@ -113,18 +118,28 @@ module uoq_mbist (
   end
 
   // READ CHECK PIPELINE
-  // The bank delivers a row after the edge that samples its read address, so
-  // the expected word is compared one edge after the read is issued.
+  // A bank delivers the row after the edge that samples its read address,
+  // compares it in that cycle and registers the result, so a read is recorded
+  // two edges after it is issued. The write data of a read step is the word
+  // that the read expects. It is registered here so that the broadcast to the
+  // banks starts at a flop, with the background decode behind it.
   always @(posedge clk) begin
-    check_valid      <= active & is_read & ~abort;
-    check_last       <= last_op;
-    check_polarity   <= polarity;
-    check_background <= background;
-    check_row        <= bank_address;
+    check_valid <= active & is_read & ~abort;
+    check_last  <= last_op;
+    check_row   <= bank_address;
+    check_data  <= bank_write_data;
   end
 
-  wire [63:0] expected_word = background_word(check_background) ^ {64{check_polarity}};
-  wire        finish        = check_valid & check_last & ~abort;
+  assign bank_compare       = check_valid;
+  assign bank_expected_data = check_data;
+
+  always @(posedge clk) begin
+    record_valid <= check_valid;
+    record_last  <= check_last;
+    record_row   <= check_row;
+  end
+
+  wire finish = record_valid & record_last & ~abort;
 
   // RUN COMPLETED
   always @(posedge clk) begin
@@ -141,7 +156,7 @@ module uoq_mbist (
 
   uoq_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (start | check_valid | tap_reset),
+    .enable      (start | record_valid | tap_reset),
     .test_enable (scan_en),
     .gated_clk   (result_clock)
   );
@@ -157,9 +172,9 @@ module uoq_mbist (
       if (finish)
         done <= 1'b1;
       for (bank = 0; bank < 9; bank = bank + 1) begin
-        if (check_valid & (bank_read_data[64*bank +: 64] != expected_word) & ~fail[bank]) begin
-          fail[bank]             <= 1'b1;
-          fail_row[6*bank +: 6]  <= check_row;
+        if (record_valid & bank_mismatch[bank] & ~fail[bank]) begin
+          fail[bank]            <= 1'b1;
+          fail_row[6*bank +: 6] <= record_row;
         end
       end
     end
