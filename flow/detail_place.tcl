@@ -4,6 +4,12 @@ source $::env(SET_RC_TCL)
 read_constraints $::env(FLOW_SDC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own beside its pin, so that the
+# outside driver and load see one cell. The scan ports exist only from the
+# stitch on, so this stage is the first that has them all.
+buffer_ports -inputs -outputs
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design

@@ -47,13 +47,16 @@ if {[dict size $macros] != 9} {
 }
 
 # A pitch of 306 sites (16.52 um) leaves each 8.36 um macro a channel of
-# 8.16 um and keeps every macro on the site grid. The west strip of 20 um
-# holds the APB and TAP logic and the first fill stage.
+# 8.16 um and keeps every macro on the site grid. The west strip holds the
+# APB and TAP logic and the first fill stage, the east strip the second.
 set macro_master [[dict get $macros 0] getMaster]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_pitch [expr {306 * $site_width}]
 set channel_width [expr {$macro_pitch - $macro_width}]
-set west_strip 20.0
+# The row with the channel west of its first macro is centred, so the
+# west and east strips that hold the two fill stages are equally wide.
+set row_span [expr {$channel_width + 8 * $macro_pitch + $macro_width}]
+set west_strip [expr {($core_width - $row_span) / 2.0}]
 set first_macro_x [expr {$core_left + round(($west_strip + $channel_width) / $site_width) * $site_width}]
 
 # The macros' M4 pins sit on a 48 nm pitch from the macro's edge, so the
@@ -243,7 +246,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-set fill_width 10.0
+# Each fill stage fills its strip but for the macros' keep-out and a row
+# of clearance.
+set fill_width [expr {min(10.0, $west_strip - 1.2)}]
 set boxes [dict create \
   west [list $core_left $fill_bottom [expr {$core_left + $fill_width}] $fill_top] \
   east [list [expr {$core_right - $fill_width}] $fill_bottom $core_right $fill_top]]

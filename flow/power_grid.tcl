@@ -30,8 +30,6 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     lappend macro_left [expr {[$box xMin] / double($dbu)}]
-    set macro_bottom [expr {[$box yMin] / double($dbu) - $core_bottom}]
-    set macro_top [expr {[$box yMax] / double($dbu) - $core_bottom}]
   }
 }
 set macro_left [lsort -real $macro_left]
@@ -39,27 +37,16 @@ set m5_pitch [expr {([lindex $macro_left 1] - [lindex $macro_left 0]) / 3.0}]
 set m5_offset [expr {fmod([lindex $macro_left 0] + 1.2 - $core_left, $m5_pitch)}]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 
-# The fill bus crosses the macro row on M6, so inside its band (y 46 to 94)
-# the M6 pitch widens to one pair in each part of the band: below the macros,
-# across the middle of the macro row and above it. The middle pair feeds the
-# M5 straps over the macros.
-set band_bottom 46.0
-set band_top 94.0
+# M6 keeps one pitch over the whole core. The fill bus crosses the macro
+# row on M6 too, and it still has most of the tracks there, but a sparser
+# M6 left the macros' M5 straps fed from one pair in the middle of the row,
+# where the first sign-off run measured most of its drop.
 set m6_pitch 5.4
-set m6_pair [expr {0.288 * 2 + 0.096}]
-set below [expr {int(($band_bottom - $m6_pair) / $m6_pitch)}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
-  -offset 0.5 -number_of_straps $below
-foreach middle [list [expr {($band_bottom + $macro_bottom) / 2.0}] \
-                     [expr {($macro_bottom + $macro_top) / 2.0}] \
-                     [expr {($macro_top + $band_top) / 2.0}]] {
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
-    -offset [expr {$middle - $m6_pair / 2.0}] -number_of_straps 1
-}
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
-  -offset [expr {$band_top + 0.5}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.5
 
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+# M7 straps at half the first pitch carry the current of the macro row down
+# from M8 in more places.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 
 # M8 and M9 carry supply only. At a pitch of 8 um every 16 um bump pad has
 # two straps of each net under it, wherever the bump falls.
@@ -78,7 +65,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # MACRO GRID
 define_pdn_grid -name banks -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo $::env(MACRO_PLACE_HALO)
+# Wide M5 straps over each macro join its M4 stripes to the M6 straps. A
+# macro draws more current than any other cell, and the core's thin M5
+# straps were the weakest part of its path.
+add_pdn_stripe -grid banks -layer M5 -width 0.504 -spacing 0.216 -pitch 2.88 -offset 0.5
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 
