@@ -26,10 +26,12 @@ export FAST_LIB_FILES = $(call corner_libs,FF)
 export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_*
 
 # FLOORPLAN
-# The core is 3,334 sites by 389 rows (180.04 x 105.03 um), two rows in from
-# the die edge.
-export DIE_AREA         = 0 0 181.116 106.110
-export CORE_AREA        = 0.540 0.540 180.576 105.570
+# The outline was fixed at RTL freeze from the trial placement: 7,733 um2 of
+# placed cells and macros at 46% is 16,811 um2, which at 1.7:1 gives a core
+# of 3,131 sites by 368 rows (169.07 x 99.36 um), two rows in from the die
+# edge.
+export DIE_AREA         = 0 0 170.154 100.440
+export CORE_AREA        = 0.540 0.540 169.614 99.900
 export CORE_UTILIZATION = 46
 export MACRO_PLACE_HALO = 1.08 1.08
 export TAP_CELL_NAME    = TAPCELL_ASAP7_75t_L
