@@ -170,7 +170,7 @@ small_picture: $(RESULTS_DIR)/$(PICTURE_STAGE).def
 # run on its DEF.
 .PHONY: ci
 ci:
-	signoff run signoff/uoq.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci
+	signoff run signoff/uoq.toml --only lock,design,bench,mutants,coverage -j 12 --out build/signoff/ci
 	$(MAKE) synth
 	$(MAKE) scan_stitch check_floorplan
 	$(MAKE) equiv-layout
