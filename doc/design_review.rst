@@ -63,8 +63,9 @@ plan.
        row's first slot, with replicated select logic of at most about 150
        legs each. The loop must close at the chosen depth, or the largest
        depth that closes is used and the size miss is reported.
-     - placed timing at SS of the trial netlist, run record of the loop
-       path
+     - the loop alone at synthesis (run record First synthesis and the
+       window depth) and placed timing at SS of the trial netlist (run
+       record Trial placement at WINDOW_DEPTH 24)
    * - **BIST start toggle.** After a run the TAP's start toggle stays at 1.
        A core reset alone clears its ``clk`` copy, so on release a new run
        starts and the group accepted in the first cycle after the reset is
@@ -131,7 +132,10 @@ plan.
        the macros and the rest on M4 and M6 beside them. M6 straps stay in
        the band at a wider pitch, with one pair across the macro row. If
        the band overflows, the bus is spread over the full edge height.
-     - congestion map of the first global route, IR drop map
+     - congestion map and track use of the global route, with the
+       overflow still open (Design plan, section Fill bus). Sign-off IR
+       drop check, which failed with the single M6 pair and led to the
+       present grid (Design plan, section Power grid)
    * - **IR limit at the wrong power, with point sources.** Sign-off
        measures drop at the workload's own power, where 3% at 1.25 times
        becomes 2.4%. One source point for each bump reads about twice the
@@ -149,7 +153,8 @@ plan.
      - The size is counted at synthesis, and ``WINDOW_DEPTH`` is set there
        to come nearest 48,000 cells. Layout buffers are reported on top.
        ``wmask_in`` is tied high.
-     - first synthesis count, run record that sets ``WINDOW_DEPTH``
+     - first synthesis count (run record First synthesis and the window
+       depth)
    * - **BIST blind to bridges.** March C- writes only all-0 and all-1
        words, so two bridged bits of a word always hold equal values and
        the bridge passes.

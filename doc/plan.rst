@@ -8,7 +8,8 @@ nine 64x64 two-port register-file macros, fuses dependent
 compare-and-branch and address-forming pairs into single 96-bit micro-ops,
 and packs the survivors into eight-slot rename groups. The 600-bit fill bus
 of the fetch unit crosses the block in two register stages. The block is
-built flat in ASAP7 for 900 MHz at the SS corner, at about 48,000 cells.
+built flat in ASAP7 for 900 MHz at the SS corner. It was estimated at about
+48,000 cells and synthesizes to 32,798 (see Size).
 
 What is seen at the ports and registers is defined in the Interface
 specification and is not repeated here.
@@ -26,13 +27,14 @@ for each adjacent pair, which says that the pair could fuse. This includes
 the pair formed with the newest micro-op already in the window, so the
 register comparators stay outside the window's loop.
 
-The fusion window holds ``WINDOW_DEPTH`` slots (16 by default, 12 to 24
-allowed). Each cycle it chooses pairs greedily from the oldest micro-op,
-counts the survivors, offers up to eight of them to the compactor, shifts
-the rest down and appends the staging row behind them. A merge unit at each
-slot builds the fused format of a pair that starts there. The compactor's
-prefix-sum select and crossbar put the survivors into rename slots 0 to 7,
-and the rename output register, with one skid entry, drives the port.
+The fusion window holds ``WINDOW_DEPTH`` slots (24, the largest of the
+allowed 12 to 24). Each cycle it chooses pairs greedily from the oldest
+micro-op, counts the survivors, offers up to eight of them to the
+compactor, drops the slots it sends and appends the staging row behind the
+rest. A merge unit at each slot builds the fused format of a pair that
+starts there. The compactor's prefix-sum select and crossbar put the
+survivors into rename slots 0 to 7, and the rename output register, with
+one skid entry, drives the port.
 
 Around the datapath sit the APB registers, the event counters with their
 snapshot handshake, an IEEE 1149.1 TAP, the March C- BIST controller for
@@ -57,20 +59,22 @@ the rest.
      - ``uoq_bank``
      - one ``fakeregfile_64x64`` as ``u_ram``, BIST multiplexers, enables
        held off while ``scan_en`` or the core reset is high,
-       ``wmask_in`` tied high
+       ``wmask_in`` tied high, BIST compare of the read data with the
+       expected word and a registered mismatch bit
    * - staging
      - ``uoq_queue``
      - two row entries, invalid-slot drop, pair candidate bits
    * - fusion window
      - ``uoq_queue``
-     - ``WINDOW_DEPTH`` slots, pair selection, survivor count, shift and
-       append
+     - ``WINDOW_DEPTH`` slots, pair selection, survivor count, head
+       pointer and append
    * - merge units (``WINDOW_DEPTH`` - 1)
      - ``uoq_queue``
      - the 96-bit fused micro-op of the pair starting at each slot
    * - compactor
      - ``uoq_queue``
-     - prefix-sum select and the ``WINDOW_DEPTH``-to-8 crossbar
+     - prefix-sum select and a crossbar of 36 inputs (window slots k to
+       2k into rename slot k)
    * - rename output
      - ``uoq_queue``
      - output register with a one-group skid entry, ``ren_valid`` from a
@@ -87,8 +91,8 @@ the rest.
        registers
    * - memory BIST
      - ``uoq_mbist``
-     - March C- on the nine banks in parallel, fail bit and first failing
-       row for each bank
+     - March C- on the nine banks in parallel, expected word sent to the
+       banks, fail bit and first failing row for each bank
    * - wrappers
      - ``uoq_clock_gate``, ``uoq_sync``, ``uoq_reset_sync``
      - clock gate on ``ICGx1_ASAP7_75t_L``, two-flop synchronizer, reset
@@ -262,23 +266,29 @@ path and to the clock paths below their common point, which we take as
      - **138**
 
 At depth 20 or 24 both prefix steps need one more level of doubling, the
-slot multiplexer gains a level and the fan-out a buffer stage. We estimate
-about 220 ps more, so the loop would miss by about 90 ps at depth 24. The
-size estimate points at a depth near 22 (see Size), so we plan the fallback
-now. Staging precomputes for each row the greedy selection and the
-survivor counts for both states of the row's first slot (free, or paired
-with the previous row). The window then combines two or three row results
-instead of running a prefix over all slots, which we estimate saves about
-200 ps. The count and one-hot logic is replicated so that no select drives
-more than about 150 multiplexer legs. If the loop still does not close,
-the largest depth that closes is used and the size miss is reported with
-its figures.
+slot multiplexer gains a level and the fan-out a buffer stage. We estimated
+about 220 ps more, a miss of about 90 ps at depth 24, so the RTL was built
+with the fallback from the start.
+
+- Staging precomputes for each row the greedy selection for both states of
+  the row's first slot (free, or paired with the previous row), and the
+  window picks one of the two.
+- The window keeps each micro-op in the place where it was written. Only
+  the valid and tail bits move, and the payload is read through a rotation
+  by a head pointer, so the shift select never drives the wide registers.
+
+At depth 24 the loop met with 150 ps of margin in a synthesis run of the
+queue alone (run record First synthesis and the window depth). In the
+trial placement at that depth it is not among the five worst paths of
+``clk``, whose worst slack is +138 ps at SS (run record Trial placement at
+WINDOW_DEPTH 24).
 
 The path from the window flops through selection, survivor count and the
 crossbar to the output register shares the first two steps. It then needs
-a destination decode and a 16-to-1 select over 104 bits for each rename
-slot, which makes it about as long as the loop, so we time the two
-together.
+a destination decode and a select over 104 bits for each rename slot.
+Rename slot k can only take window slots k to 2k, because every survivor
+ahead of it uses one or two slots, so the select is at most 8-to-1 and the
+crossbar has 36 inputs in all. We time this path together with the loop.
 
 Memories
 --------
@@ -478,10 +488,11 @@ Scan
   24 chains are stitched by location after a first global placement. The
   ``SDFH`` cells have only an inverted output, so the chains invert.
 - The TAP flops and the synchronizer stages stay off the chains.
-- Of about 6,600 flops, some 130 are TAP or synchronizer flops, which
-  leaves about 6,470 on the chains, or about 270 a chain (estimate, the
-  netlist fixes it). Lengths stay within two flops of each other, and one
-  load at 10 ns takes about 2.7 us.
+- The trial placement at ``WINDOW_DEPTH`` 24 had 6,863 scan flops on 24
+  chains of 285 or 286 elements (run record Trial placement at
+  WINDOW_DEPTH 24). Lengths stay within two flops of each other, and one
+  load at 10 ns takes about 2.9 us. The frozen RTL adds the BIST compare
+  flops, so the final chains are a few flops longer.
 - A ``DLLx1`` lockup latch sits wherever a chain passes between ``clk`` and
   ``apb_pclk`` flops, or between distant branches of the clock tree.
 - Chains ordered by location keep most hops short. A hop across the macro
@@ -497,9 +508,21 @@ The controller applies March C- (w0, up r0 w1, up r1 w0, down r0 w1, down
 r1 w0, r0) to all nine banks in parallel at the ``clk`` rate. It repeats the
 test with the seven data backgrounds of the Interface specification,
 section BIST run, so a bridge between two bits of a word is found as well
-as a stuck bit. The controller compares each read one cycle after its
-address, as the bank delivers it, and keeps a fail bit and the first
-failing row for each bank.
+as a stuck bit.
+
+The reads are checked in the banks. For each read the controller registers
+the expected word and broadcasts it with a compare strobe. The bank
+delivers the row in the cycle after the read address, its wrapper compares
+the row with the expected word in that cycle and registers one mismatch
+bit. The controller records the nine mismatch bits on the next edge and
+keeps a fail bit and the first failing row for each bank. A read is thus
+recorded two edges after it is issued, and a run ends one ``clk`` cycle
+later than with the compare in the controller (done rises one edge later).
+
+The compare moved into the wrappers because the first global route
+overflowed over the middle of the macro row, where the 576 bits of read
+data running to one controller met the fill bus. The row now carries 9
+mismatch bits, the 64-bit expected word and the strobe instead.
 
 ==============================================  ==============================
 Quantity                                        Value
@@ -519,88 +542,97 @@ traffic is held while a run goes on.
 Floorplan
 ---------
 
-The block is wire-bound, so we plan 46% utilization. The cell area is
-estimated at 48,000 cells as follows.
+The block is wire-bound, so it is laid out at 46% utilization. The first
+estimate, about 8,700 um2 for 48,000 cells, gave a core of 180 x 105 um.
+The outline was instead fixed at RTL freeze from the trial placement at
+``WINDOW_DEPTH`` 24 (run record Trial placement at WINDOW_DEPTH 24). Its
+placed area already holds the scan flops and the buffers of placement
+repair, which the synthesized area (6,875 um2) does not.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 55 45
 
-   * - Item
-     - Count
-     - um2
-   * - macros, 8.36 x 28 um
-     - 9
-     - 2,107
-   * - scan flops, ``SDFHx1`` at 0.3645 um2
-     - about 7,000
-     - 2,552
-   * - other synthesized cells at about 0.085 um2
-     - about 41,000
-     - 3,485
-   * - port, macro hold and shift hold buffers at about 0.065 um2
-     - about 8,060
-     - 524
-   * - **total**
-     -
-     - **about 8,700**
+   * - Step
+     - Value
+   * - placed cells and macros of the trial
+     - 7,733 um2
+   * - core area at 46%
+     - 16,811 um2
+   * - core at 1.7:1, in whole sites and rows
+     - 3,131 sites by 368 rows, 169.074 x 99.36 um (1.70:1)
+   * - die, two rows (0.54 um) around the core
+     - 170.154 x 100.44 um, 17,090.3 um2
 
-At 46% this needs 18,900 um2, which at 1.7:1 is 180 x 105 um. The outline
-is fixed at RTL freeze from the synthesized area. Coordinates below are in
-um from the lower left corner of the core.
+Coordinates below are in um from the lower left corner of the core.
 
 .. code-block:: text
 
     north    decode pins, slot s above bank s
-    y 94-105  input register band
-    y 86-94   fill bus band, upper part
-    y 58-86   B0 B1 B2 B3 S B4 B5 B6 B7, each with an 8 um pin channel to its west
-    y 46-58   fill bus band, lower part
-    y 8-46    staging, window, merge units, compactor and crossbar
-    y 0-8     rename output register
+    y 94-99.4     input register band
+    y 85.8-94     fill bus band, upper part
+    y 57.8-85.8   B0 B1 B2 B3 S B4 B5 B6 B7, 8.16 um pin channel west of each
+    y 46-57.8     fill bus band, lower part
+    y 8-46        staging, window, merge units, compactor and crossbar
+    y 0-8         rename output register
     south    rename pins, slot k in the k-th eighth of the edge
 
-    west strip x 0-20       ports for clk, rst_n, APB, TAP and scan,
-                            APB and TAP logic, fill stage 1
-    east strip x 168.5-180  fill stage 2
+    west strip x 0-10.2       ports for clk, rst_n, APB, TAP and scan,
+                              fill stage 1
+    east strip x 158.9-169.1  fill stage 2
 
 Macros
 ~~~~~~
 
-The nine macros sit in one row from y 58 to 86 at a pitch of 16.5 um, in
-the order ``u_bank0`` to ``u_bank3``, ``u_bank8``, ``u_bank4`` to
-``u_bank7``. The side bank is in the middle because all eight slots use
-it. Each macro is placed in R0, so its pin edge faces west into an 8.14 um
-channel (16.5 - 8.36) that holds the bank's wrapper and hold buffers. The
-row spans 8 x 16.5 + 8.36 = 140.4 um.
+The nine macros sit in one row from y 57.78 to 85.78 at a pitch of 16.52 um
+(306 sites), in the order ``u_bank0`` to ``u_bank3``, ``u_bank8``,
+``u_bank4`` to ``u_bank7``. The side bank is in the middle because all
+eight slots use it. Each macro is placed in R0, so its pin edge faces west
+into an 8.16 um channel (16.52 - 8.36) that holds the bank's wrapper and
+hold buffers. The macros span 8 x 16.52 + 8.36 = 140.55 um, and with the
+channel of B0 148.72 um. This row is centred in the core, so the west and
+east strips are equal, about 10.2 um each.
+
+The macros' M4 pins sit on the 48 nm pitch of the M4 tracks, counted from
+the macro's lower edge, so that edge must lie on the M4 track grid. The
+row therefore stands on the first row edge at or below y 58 that is on the
+grid. At the row edge above it (58.59 um from the die edge) the router
+found no access to 1,456 pins.
 
 =========  ===============  =============
 Macro      Channel x (um)   Macro x (um)
 =========  ===============  =============
-B0         20.0             28.1
-B1         36.5             44.6
-B2         53.0             61.1
-B3         69.5             77.6
-S          86.0             94.1
-B4         102.5            110.6
-B5         119.0            127.1
-B6         135.5            143.6
-B7         152.0            160.1
+B0         10.20            18.36
+B1         26.72            34.88
+B2         43.24            51.41
+B3         59.77            67.93
+S          76.29            84.46
+B4         92.82            100.98
+B5         109.34           117.50
+B6         125.86           134.03
+B7         142.39           150.55
 =========  ===============  =============
 
-A channel is 228 um2 and holds about 610 cells (the wrapper and about 390
-hold buffers), about 40 um2. Its 128 vertical data wires use 43% of the M5
-and M7 tracks across 8.14 um. The channel rows are cut short by the
-macros, and each row segment gets a tap cell at either end. The BIST
-controller compares the read data of all nine banks, so its logic is left
-free to sit along the macro row rather than in the west strip.
+B7 ends at x 158.91. A channel is 229 um2 and was planned for about 610
+cells (the wrapper and about 390 hold buffers), about 40 um2. The wrappers
+came out smaller than planned (612 cells for all nine at the first
+synthesis), and the BIST compare added since then is one 64-bit comparison
+and one flop for each bank. The 128 vertical data wires of a channel use
+43% of the M5 and M7 tracks across its 8.16 um. The channel rows are cut
+short by the macros, and each row segment gets a tap cell at either end.
+
+Along the row the BIST controller sends the addresses, enables and write
+data to all nine banks. For the compare it sends the 64-bit expected word
+and a compare strobe and gets back one mismatch bit from each bank, 74
+wires in place of the 576 bits of read data that it took before (see
+Memory BIST).
 
 Pins
 ~~~~
 
 Pins are on M5 and M7 on the north and south edges and on M4 and M6 on the
 west and east edges. Signals route on M1 to M7. The LEF pitches are 48 nm on
-M4 and M5 and 64 nm on M6 and M7.
+M4 and M5 and 64 nm on M6 and M7. Edge lengths are those of the core.
 
 .. list-table::
    :header-rows: 1
@@ -613,64 +645,68 @@ M4 and M5 and 64 nm on M6 and M7.
      - Tracks (both layers)
      - Use
    * - north
-     - 180 um
+     - 169.07 um
      - decode
      - 578
-     - 3,750 + 2,812
+     - 3,522 + 2,641
      - 9%
    * - south
-     - 180 um
+     - 169.07 um
      - rename
      - 834
-     - 3,750 + 2,812
-     - 13%
+     - 3,522 + 2,641
+     - 14%
    * - west
-     - 105 um
+     - 99.36 um
      - ``fill_in``, clock, resets, APB, TAP, scan
      - 740
-     - 2,187 + 1,640
-     - 19%
+     - 2,070 + 1,552
+     - 20%
    * - east
-     - 105 um
+     - 99.36 um
      - ``fill_out``
      - 600
-     - 2,187 + 1,640
-     - 16%
+     - 2,070 + 1,552
+     - 17%
 
 The local density decides more than the totals do.
 
-- On the north edge the 72 pins of slot s sit over the 16.5 um of bank s,
+- On the north edge the 72 pins of slot s sit over the 16.52 um of bank s,
   one pin every 0.23 um (4.8 M5 tracks). ``dec_valid`` and ``dec_ready``
   sit over the side bank.
-- On the south edge the 104 pins of rename slot k sit in its 22.5 um
-  eighth, one pin every 0.22 um (4.5 M5 tracks).
+- On the south edge the 104 pins of rename slot k sit in its 21.13 um
+  eighth, one pin every 0.20 um (4.2 M5 tracks).
 - On the west and east edges the 600 fill pins are spread over y 46 to 94,
   alternating M4 and M6, one pin every 0.16 um on each layer (3.3 M4 or
   2.5 M6 tracks). That is 34% of the edge tracks in the stretch. Bit i of
-  ``fill_in`` is at the height of bit i of ``fill_out``. The other 140 west
-  pins share the remaining 57 um.
+  ``fill_in`` is at the height of bit i of ``fill_out``.
+- The other 140 west pins share the remaining 51.4 um. Only 5.4 um of it
+  lies above the band, for the TAP and twelve scan port pairs (29 pins).
 
 Fill bus
 ~~~~~~~~
 
-Stage 1 sits in a column at the west edge and stage 2 at the east edge, so
-the whole cycle between them is spent on the crossing. A 150 um wire on M6
-has about 1.8 kohm and 26 fF, or about 18 ps of wire delay, and the
-stage-to-stage path takes about 200 ps of the 1,111 ps. No repeaters are
-needed over the macros, where none could be placed. From ``fill_in`` to
-stage 1 and from stage 2 to ``fill_out`` the port budgets leave 526 ps
-each for short local wires.
+Stage 1 sits in a region at the west edge and stage 2 in one at the east
+edge, each as wide as its strip less 1.2 um (8.98 um) and spanning y 46 to
+94. The whole cycle between them is spent on the crossing. A crossing of
+up to 169 um on M6 (the width of the core) has about 2.0 kohm and 29 fF,
+or about 23 ps of wire delay, and the stage-to-stage path takes about
+200 ps of the 1,111 ps. No repeaters are needed over the macros, where
+none could be placed. From ``fill_in`` to stage 1 and from stage 2 to
+``fill_out`` the port budgets leave 526 ps each for short local wires.
 
 The bus runs in the band from y 46 to 94, above the window and crossbar,
 which keep M4 and M6 below y 46. Across the macro row only M6 can carry it,
 because the macros block M1 to M4 and the other free layers run north to
-south. Beside the row both M4 and M6 are free. Each M6 supply strap pair
-of 0.288 um straps takes about 12 tracks, and the router's usual derating
-of 25% leaves three quarters of the rest.
+south. Beside the row both M4 and M6 are free. The M6 supply straps keep
+their 5.4 um pitch across the band (see Power grid), which puts five pairs
+over the macros and four beside them. A pair of 0.288 um straps takes
+about 12 tracks, and the router's usual derating of 25% leaves three
+quarters of the rest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 10 12 12 10 8 8
+   :widths: 36 10 10 16 14 14
 
    * - Part of the band
      - Height
@@ -678,43 +714,41 @@ of 25% leaves three quarters of the rest.
      - Tracks
      - Less straps
      - Usable
-     - Bits
-     - Use
-   * - over the macros, y 58-86
+   * - over the macros, y 57.8-85.8
      - 28 um
      - M6
      - 437
-     - 425
-     - 319
-     - 290
-     - 91%
-   * - beside them, y 46-58 and 86-94
+     - 377
+     - 283
+   * - beside them, y 46-57.8 and 85.8-94
      - 20 um
      - M4, M6
      - 416 + 312
-     - 704
-     - 528
-     - 310
-     - 59%
+     - 680
+     - 510
    * - whole band
      - 48 um
      -
      - 1,165
-     - 1,129
-     - 847
-     - 600
-     - 71%
+     - 1,057
+     - 793
 
-The straps counted are one pair across the middle of the macro row and one
-pair in each side part. The table assumes 290 bits over the macros. The plan
-allows at most about 310 there, which would fill 97% of the usable M6. The
-share beside the row leaves room for the local routing of the cells placed
-there. These figures must be confirmed by the congestion map of the first
-global route.
-If the band overflows, the bus is spread over the full height of the west
-and east edges. That raises the tracks beside the row to about 2,800 but
-takes M4 and M6 from the window and crossbar below y 46, so we use it only
-if the band fails.
+The 600 bits take 76% of the usable tracks of the band. The pins are
+spread evenly over the band, so about 350 bits enter at the height of the
+macro row, more than the 283 usable tracks over the macros. The rest must
+run beside the row, which puts at least 317 bits on the 510 usable tracks
+there (62%).
+
+At the trial of the frozen outline the global route used 51% of the free
+M6 tracks in the fill band and 54% over the macro row, where we expected
+about 75%. Its overflow against the 25% reserve is not zero, though, with
+5,581 tracks over on 5,001 gcell edges, none of them short of real tracks.
+Detailed routing of that trial is clean. The overflow is an open point.
+
+If the band fails, the bus is spread over the full height of the west and
+east edges. That raises the tracks beside the row to about 2,600 but takes
+M4 and M6 from the window and crossbar below y 46, so we use it only if
+the band fails.
 
 Power grid
 ----------
@@ -733,33 +767,51 @@ ASAP7 runs at 0.7 V typical. The grid is built as follows.
      - followpin rails on each 0.27 um row
    * - M5
      - vertical
-     - straps over the core and across the macros, where they pick up the
-       macros' M4 supply stripes
+     - straps over the core at a third of the macro pitch, also across the
+       macros, where they pick up the macros' M4 supply stripes
+   * - M5 over each macro
+     - vertical
+     - straps 0.504 um wide at a 2.88 um pitch, joined to the macro's M4
+       stripes and to M6
    * - M6
      - horizontal
-     - straps, at a wider pitch inside the fill bus band, with one VDD and
-       VSS pair kept across the middle of the macro row
+     - straps at a 5.4 um pitch over the whole core, the fill bus band
+       included
    * - M7
      - vertical
-     - straps up to the mesh
+     - straps at a 5.4 um pitch up to the mesh
    * - M8, M9
      - horizontal, vertical
      - mesh fed from the bumps
 
-The M5 straps over a macro reach the upper layers only through M6. Without
-the pair across the macro row they would be fed only from the edges of the
-48 um band, and the drop there would exceed its share.
+A macro's current reaches the upper layers only through M5 and M6, because
+the macro blocks M1 to M4. The first grid widened the M6 pitch inside the
+fill band to leave tracks for the bus, with one VDD and VSS pair across the
+middle of the macro row, and had M7 straps at a 10.8 um pitch. The first
+whole sign-off run measured 7.3% static drop on VDD and 7.5% on VSS
+against the 2.4% limit, most of it in the macro row, because the macros'
+M5 straps were fed from that one M6 pair (run record of the first
+sign-off run).
+
+The grid in the table replaces it. M6 keeps its pitch across the band,
+the M7 pitch is halved and every macro has wide M5 straps of its own. On a
+trial of the frozen outline the flow's own vectorless estimate at SS fell
+from 7.1% to 2.7% on VDD and 3.2% on VSS. The sign-off figure of the new
+grid is kept in the run records from the first sign-off run on. The
+denser M6 costs the fill bus 48 tracks over the macros (see Fill bus).
 
 Bumps
 ~~~~~
 
 The chip has one bump array at a 50 um pitch, and VDD and VSS alternate in
 it in a checkerboard. Each rail thus has a bump every 100 um along a row or
-column and every 70.7 um along the diagonals, one bump per 5,000 um2. About
-four bumps of each rail land on the 18,900 um2 of the block. How many, and
-where, depends on the block's place in the chip's array, which chip
-integration fixes. The sign-off sources are points on the
-M9 straps spread over each bump's pad footprint. A single point at the pad
+column and every 70.7 um along the diagonals, one bump per 5,000 um2, or
+about 3.4 of each rail on the 17,090 um2 of the die. An array centred on
+the block has four columns and two rows of pads wholly on the die, four
+bumps of each rail. How many there are, and where, depends on the block's
+place in the chip's array, which chip integration fixes. The sign-off
+sources are points on the M9 straps spread over each bump's pad
+footprint. A single point at the pad
 centre would read about twice the drop, because the current would crowd
 into one short piece of the thin M9. The pad size is not given in the
 requirements and must come from chip integration.
@@ -793,7 +845,11 @@ Each bump of the checkerboard carries twice the current that two separate
 50 um grids would give it, so the M8 and M9 straps are sized for a 100 um
 spacing between same-rail bumps to keep their part at 1.0%.
 
-The macros count 2.0 mW each, 18 mW in all. With new random words each
+The macros count 2.0 mW each, 18 mW in all. Note that the sign-off
+command adds this 2.0 mW to the macro's own Liberty power, about 3 mW at
+900 MHz, so it counts about 5.0 mW for each macro, while the specification
+means 2.0 mW in all. Its drop is therefore taken at about 27 mW more
+macro power than the budget assumes. With new random words each
 cycle the fill bus wires alone take about 2.0 mW (600 bits of about 30 fF,
 half of them switching, at 0.7 V and 900 MHz), before its 1,200 flops. The
 rest of the workload power comes from the activity of the workload run.
@@ -803,43 +859,102 @@ Size
 
 The size is counted as the cells of the synthesized netlist, macros
 included, before scan, clock tree and repair. The final instance count is
-reported beside it.
+reported beside it. The first synthesis at the SS corner gave these counts
+(run record First synthesis and the window depth).
 
-=====================================  ============  ============  ========================================
-Unit                                   Flops (plan)  Cells (plan)  Flops and cells (measured)
-=====================================  ============  ============  ========================================
-decode input and row FIFO              650           1,900         to be measured at the first synthesis
-bank wrappers                          0             2,000         to be measured at the first synthesis
-staging                                1,170         4,500         to be measured at the first synthesis
-window, pair selection, merge units    1,170         16,000        to be measured at the first synthesis
-compactor and crossbar                 0             9,000         to be measured at the first synthesis
-rename output with skid                1,670         2,500         to be measured at the first synthesis
-fill pipe                              1,200         1,300         to be measured at the first synthesis
-APB, counters, TAP, BIST               700           3,500         to be measured at the first synthesis
-total at ``WINDOW_DEPTH`` 16           about 6,600   about 41,000  to be measured at the first synthesis
-=====================================  ============  ============  ========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
 
-The flop counts follow from the widths: one 576-bit row in the input
-register, two in staging, 16 slots of 73 bits in the window, two 832-bit
-groups at the output and 1,200 fill flops.
+   * - Unit
+     - Plan at 16
+     - Measured at 16
+     - Measured at 24
+   * - queue datapath (decode input, row FIFO, staging, window, merge
+       units, compactor, rename output)
+     - 33,900
+     - 19,293
+     - 24,020
+   * - fill pipe
+     - 1,300
+     - 1,800
+     - 1,800
+   * - APB, counters, TAP, BIST
+     - 3,500
+     - 2,738
+     - 2,693
+   * - bank wrappers
+     - 2,000
+     - 619
+     - 612
+   * - top level (inverters behind registers, synchronizers)
+     -
+     - 3,418
+     - 3,497
+   * - **cells**
+     - **about 41,000**
+     - **27,868**
+     - **32,622**
+   * - registers
+     - about 6,600
+     - 6,364
+     - 6,961
 
-``WINDOW_DEPTH`` is set after the first synthesis to the depth whose count
-comes nearest 48,000 cells, and the window loop must close at that depth.
-Window and crossbar grow with the depth, about 5,000 cells for four slots
-(estimate). From 41,000 at depth 16 that points at a depth of about 22.
+At depth 20 the count is 31,474 cells. ``WINDOW_DEPTH`` is set to the
+depth whose count comes nearest 48,000 cells, and every allowed depth is
+below that, so ``WINDOW_DEPTH`` is 24, the largest the plan allows. The
+design is 32,622 cells at that depth, 68% of the planned 48,000. It is
+neither padded nor cut, and the miss is reported with these figures.
 
-- Chosen ``WINDOW_DEPTH``: to be measured at the first synthesis.
-- Cell count at that depth: to be measured at the first synthesis.
+The queue datapath is smaller than planned for two reasons, both from the
+work on the window loop.
+
+- The window payload stays in the place where it was written and is read
+  through a rotation by the head pointer instead of shifting, so it has no
+  shift multiplexer in front of it.
+- Rename slot k only takes window slots k to 2k, so the crossbar has 36
+  inputs instead of a full array.
+
+After the BIST compare moved into the bank wrappers, the frozen RTL
+synthesizes to 32,798 cells (7,038 registers, 6,886.9 um2).
 
 The layout adds cells on top of that count.
 
-============================  ============  ==================================
-Cells added in the layout     Count         Basis
-============================  ============  ==================================
-port buffers                  2,752         one for each port
-macro hold buffers            about 3,510   78 inputs x 9 banks x 5 buffers
-shift hold buffers            about 1,800   about 0.27 a scan flop (estimate)
-============================  ============  ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 24 36
+
+   * - Cells added in the layout
+     - Plan
+     - Measured
+     - Basis
+   * - port buffers
+     - 2,752
+     - 2,719 (trial of the frozen outline)
+     - one for each switching port
+   * - macro hold buffers
+     - about 3,510
+     -
+     - 78 inputs x 9 banks x 5 buffers
+   * - shift hold buffers
+     - about 1,800
+     -
+     - about 0.27 a scan flop (estimate)
+
+Every switching port has a buffer of its own, inserted at detailed
+placement once the chains, and with them the scan ports, exist. The three
+clock ports and the 30 ``apb_pwdata`` bits that drive nothing get none.
+The trial placement inserted 1,169 hold buffers with ideal clocks (run
+record Trial placement at WINDOW_DEPTH 24), which does not yet show the
+count after the clock tree.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 264d224 (Compare BIST reads in the bank
+wrappers), at ``WINDOW_DEPTH`` 24 and 32,798 cells, and the outline was
+fixed then (see Floorplan). A later change to the RTL must cite the report,
+the design review finding or the failing test that calls for it.
 
 Verification
 ------------
@@ -920,6 +1035,9 @@ IR drop, DRC and LVS. The project's own scripts cover the rest.
    * - four-state reset simulation
      - no control output unknown after reset, with ``tap_tck`` stopped
        while ``tap_trst_n`` is low
+   * - memory BIST simulation
+     - BIST runs through the TAP on the final netlist, with and without
+       planted faults, and the status read back as expected
    * - floorplan and scan rules (also in CI)
      - utilization, keep-outs, pin sides, macro orientation, chain count
        and lengths, routing layers
@@ -929,5 +1047,11 @@ IR drop, DRC and LVS. The project's own scripts cover the rest.
      - drop at 1.25 times the scan-shift power within 3%
 
 Each script must be seen to fail once on a bad input, and a script that
-cannot run fails. Flat timing across a hierarchy does not apply, because the
-block is signed off as one level.
+cannot run fails. Flat timing across a hierarchy does not apply, because
+the block is signed off as one level.
+
+The mutant check passes, with the survivors and the tests added for them
+in the run record Surviving mutants and the stronger bench. One survivor
+has no test and is a listed miss: bank 2's enables not held off in scan
+shift or reset, which no bench run can drive without shifting the chains
+of the netlist.
