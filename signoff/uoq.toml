@@ -163,3 +163,7 @@ reason = "no register has a writable bit above bit 1, so the upper write data bi
 [[rebuilt]]
 committed = "signoff/uoq_power_sources.toml"
 built = "build/pnr/power_sources.toml"
+
+[[rebuilt]]
+committed = "signoff/uoq_scan_chains.txt"
+built = "build/pnr/chains.txt"
