@@ -5,3 +5,5 @@ r01_depth24,b11260a,synthesis,24,32622,,,,,,6875.0,depth chosen; 1.1% SLVT
 r02_mutants,f9027d0,bench,24,,,,,,,,mutant bench did not build; functions made automatic
 r03_trial,3c6bff2,detailed placement,24,34604,0.138,0,0.010,,,7733,ideal clocks; SS setup and FF hold
 r04_mutants,15f9b6c,bench,24,,,,,,,,mutants pass; 4 survivors (3 shown equal by scratch proofs and 1 listed)
+r05_first_signoff,5ead136,signoff,24,42318,0.199,0,0.009,467,0,6004.2,whole sign-off; ir 7.49%; rtl read RTL edited during run; 45 unbuffered ports
+r06_frozen_signoff,c533f82,signoff,24,44746,0.149,0,0.005,5581,0,,frozen outline; all checks pass but ir 3.32% (pending)

@@ -8,57 +8,67 @@ eight micro-ops to rename. The 600-bit fill bus of the fetch unit crosses the
 block in two register stages. The block is flat, in ASAP7, at 900 MHz, with
 scan, memory BIST through an IEEE 1149.1 TAP and APB registers.
 
-![Placed layout at WINDOW_DEPTH 24](runs/trial_placement.png)
+![Routed layout, frozen outline](runs/routed_layout.png)
 
-**Status: trial netlist placed; not signed off.** The layout stops after
-detailed placement. Clock trees, routing, GDS and the whole sign-off run are
-not done yet, so most sign-off checks have not run.
+**Status: routed to GDS; not signed off.** The last whole sign-off run
+passes every check but static IR drop, which stands in `signoff/pending`
+(see below). RTL is frozen at commit 264d224, and the outline is fixed at a
+core of 169.074 x 99.36 um (die 170.154 x 100.44 um, 17,090 um2).
 
 ## Targets and results
 
-Figures are from commit 3c6bff2 (RTL, constraints and flow as committed
-there) unless a row says otherwise. Timing is placed timing with ideal clocks
-and wires estimated from placement, not sign-off timing.
+Layout figures are from the routed layout of commit c533f82, judged by the
+sign-off command in the run recorded in `runs/r06_frozen_signoff.rst`
+(IR drop and power from the re-run with the regenerated bump sources of
+commit ca68736). Bench, mutant and coverage figures are from the same run.
 
-| Target | Required | Measured | Source | State |
-|---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, func mode | 1.111 ns, setup slack >= 0 | +0.138 ns WNS, TNS 0 | placed, `runs/r03_trial_placement.rst` | met at placement |
-| Hold at FF, func mode | >= 0 | +0.010 ns | placed, ideal clocks | met at placement |
-| Sustained rate | 8.0 micro-ops a cycle | 8.0 | bench `+test=workload` | met |
-| Empty-queue latency | at most 5 cycles | 5 | bench `+test=latency` | met |
-| Size | about 48,000 cells | 32,622 cells at synthesis (WINDOW_DEPTH 24, the largest allowed) | `runs/r01_first_synthesis.rst` | missed, 68% |
-| SLVT share | at most 28% | 1.1% of synthesized cells | synthesis | met at synthesis |
-| Utilization | 46% | 40.7% placed in the plan's 180 x 105 um core | floorplan rule check | pending until RTL freeze |
-| Scan | 24 chains within two flops | 24 chains of 285 or 286 | floorplan rule check | met at placement |
-| Equivalence, placed netlist with chains against the RTL | proved | proved | `make equiv-layout` | met |
-| Bench, twelve runs on the RTL | pass | pass | `signoff --only bench` at 15f9b6c | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; one survivor without a test | `runs/r04_mutants.rst`, at 15f9b6c | met, one listed miss |
-| Coverage of lines and branches | 90% | pass | `signoff --only coverage` at f9027d0 | met, not yet in CI |
-| Modes func, shift, capture, mbist, tap | closed | constraints written; early sign-off run | `signoff run --early` | not routed |
-| Static IR drop, 3% at 1.25 times power | 2.4% at workload power | not run | | open |
-| DRC, LVS, antennas | clean | not run | | open |
+| Target | Required | Measured | State |
+|---|---|---|---|
+| Core clock 900 MHz at SS 0.63 V 100 C, all five modes | setup slack >= 0 | met in every mode and corner (sign-off slack 120 of 120 items) | met |
+| Hold at FF, all five modes | >= 0 | met in every mode and corner | met |
+| Sustained rate | 8.0 micro-ops a cycle | 8.0 (`+test=workload`) | met |
+| Empty-queue latency | at most 5 cycles | 5 (`+test=latency`) | met |
+| Size | about 48,000 cells | 32,798 cells at synthesis, WINDOW_DEPTH 24 (the largest allowed) | missed, 68%; see `runs/r01_first_synthesis.rst` |
+| SLVT share | at most 28% | 1.41% of the final netlist's cells | met |
+| Utilization | 46% | 45.7% at chain stitch, 47% after detailed placement | met |
+| Scan | 24 chains within two flops | 24 chains of 289 or 290 flops, 16 lockup latches; shift simulation passes | met |
+| Memory BIST | March C- on nine macros, pass/fail and first failing row | seven data backgrounds; bench and gate-level BIST simulation pass | met |
+| Static IR drop | 2.4% at workload power (3% at 1.25 times) | 3.04% VDD, 3.32% VSS at 89.9 mW | open, `signoff/pending` |
+| IR drop at 1.25 times scan-shift power | 3% | 1.31% | met (project script) |
+| DRC, LVS, routing, antennas | clean | clean; the kit has no antenna rules | met |
+| Equivalence, final netlist against synthesis and RTL | proved | proved | met |
+| Bench, coverage, mutants | pass | pass; one mutant survives without a test | met, one listed miss |
+
+The IR drop figure counts each macro at 7.0 mW: the sign-off command adds
+the specification's 2.0 mW per macro to the macro's own Liberty power, while
+the specification gives 2.0 mW per macro in all. Figures that rest on the
+register file's typical-only Liberty view are estimates.
 
 ## Building
 
 The tools the project needs are on the build machine: the sign-off command
 `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), the
 synthesis, place-and-route, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD (pictures and checks), Yosys, Verilator and the
-ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). `build/` holds all
-results and is never committed.
+`tools/README.rst`, OpenROAD (pictures and checks), KLayout, Yosys, Verilator
+and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). `build/`
+holds all results and is never committed.
 
 | Command | What it does |
 |---|---|
 | `make synth` | synthesis at the SS corner into `build/synth/uoq.v` |
-| `make place` | floorplan, power grid, scan swap, global placement, chain stitch, detailed placement, timing report and picture |
+| `make place` | floorplan, power grid, scan swap, global placement, chain stitch, detailed placement |
+| `make route` | clock trees, global and detailed routing, fill, final database, netlist, parasitics and GDS |
 | `make check_floorplan`, `make check_placed` | the project's floorplan and scan rule check |
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized or stitched netlist with the RTL |
+| `make own-checks` | scan shift, four-state reset, gate-level BIST, SLVT share and IR at shift power on the final netlist |
 | `make ci` | the test command of continuous integration (`.ci/run`) |
+| `signoff run signoff/uoq.toml` | the whole sign-off on `build/pnr/final.*` |
 
-`make ci` runs `signoff run signoff/uoq.toml --only lock,design,bench,mutants`,
-synthesis, the flow through global placement and chain stitch, the floorplan
-and scan rule check, equivalence of the stitched netlist with the RTL, and
-`signoff run --early` on the stitched DEF.
+`make ci` runs `signoff run signoff/uoq.toml --only
+lock,design,bench,mutants,coverage`, synthesis, the flow through global
+placement and chain stitch, the floorplan and scan rule check, equivalence of
+the stitched netlist with the RTL, and `signoff run --early` on the stitched
+DEF. It took 11 minutes on 15 cores at commit 4a5389b.
 
 ## Layout of the repository
 
@@ -67,24 +77,28 @@ and scan rule check, equivalence of the stitched netlist with the RTL, and
 | `rtl/` | Verilog, one module per file; top `uoq` |
 | `model/` | behavioural model of the register-file macro |
 | `tb/` | testbench and reference model |
+| `tests/` | benches and bad inputs of the project's own checks |
 | `constraints/` | SDC for each mode |
 | `flow/` | layout scripts, one per stage, and their settings |
-| `scripts/` | the floorplan and scan rule check |
-| `signoff/` | sign-off configuration, the specification's limits, pending items |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, the specification's limits, bump sources, chain order, pending items |
 | `tools/` | everything that names the team's tools |
 | `doc/` | plan, interface specification, design review |
 | `runs/` | run table and run records |
 
 ## Open items
 
-- The layout has no clock tree or routing yet, so timing with real clocks,
-  extracted parasitics, IR drop, DRC and LVS have not been measured.
-- The design is 32,622 cells against a planned 48,000 at the largest window
-  depth; see `runs/r01_first_synthesis.rst`.
-- The placed utilization is 40.7% in the plan's outline. The outline is fixed
-  from the measured placed area at RTL freeze (`signoff/pending`).
-- The figures that rest on the register file's typical-only Liberty view are
-  estimates.
+- Static IR drop is 3.04% and 3.32% against 2.4% (`signoff/pending`). Most
+  of the power is the macros' 7.0 mW each as the command counts them.
+- The design is 32,798 cells against a planned 48,000 at the largest window
+  depth.
+- The global router's overflow against its 25% reserve is not zero (5,581
+  tracks on 5,001 gcell edges, none short of real tracks); detailed routing
+  is clean.
 - One mutant survives without a test: the hold-off of bank 2's enables in
   scan shift, which no bench run can drive without shifting the chains of
   the netlist (`runs/r04_mutants.rst`).
+- The move of the BIST compare into the bank wrappers was not put through a
+  separate design review.
+- Hand-off views (LEF, Liberty, SPEF, SDC) are not yet built by the
+  Makefile; the routed database, GDS, netlist and chain order are.
