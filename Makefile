@@ -157,6 +157,15 @@ $(RESULTS_DIR)/%.png: flow/picture.tcl $(RESULTS_DIR)/%.def
 	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl 2>&1 \
 	  | tee $(LOG_DIR)/picture_$*.log
 
+# HAND-OFF VIEWS
+# Abstract, timing models at both corners, netlist, parasitics, GDS and the
+# constraints of every mode, under build/pnr/views.
+.PHONY: views
+views: $(RESULTS_DIR)/views/uoq_slow.lib $(RESULTS_DIR)/views/uoq_fast.lib
+$(RESULTS_DIR)/views/uoq_%.lib: flow/views.tcl $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.gds $(FUNC_SDC)
+	@mkdir -p $(LOG_DIR)
+	CORNERS=$* $(PNR) -exit flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+
 # A small picture of a stage for a run record or the README, such as
 # make small_picture PICTURE_STAGE=6_detail_place PICTURE_NAME=runs/trial_placement
 .PHONY: small_picture

@@ -60,6 +60,7 @@ holds all results and is never committed.
 | `make route` | clock trees, global and detailed routing, fill, final database, netlist, parasitics and GDS |
 | `make check_floorplan`, `make check_placed` | the project's floorplan and scan rule check |
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized or stitched netlist with the RTL |
+| `make views` | hand-off views of the routed layout |
 | `make own-checks` | scan shift, four-state reset, gate-level BIST, SLVT share and IR at shift power on the final netlist |
 | `make ci` | the test command of continuous integration (`.ci/run`) |
 | `signoff run signoff/uoq.toml` | the whole sign-off on `build/pnr/final.*` |
@@ -100,5 +101,8 @@ DEF. It took 11 minutes on 15 cores at commit 4a5389b.
   the netlist (`runs/r04_mutants.rst`).
 - The move of the BIST compare into the bank wrappers was not put through a
   separate design review.
-- Hand-off views (LEF, Liberty, SPEF, SDC) are not yet built by the
-  Makefile; the routed database, GDS, netlist and chain order are.
+- `make views` writes the hand-off views (abstract LEF, timing models at
+  SS and FF, netlist, SPEF, GDS and the constraints) under
+  `build/pnr/views`. They were written once from the layout of commit
+  c533f82 and have not been checked against it by any sign-off check. The
+  constraints use the sign-off command's `sdc.tcl` helper for port budgets.
