@@ -57,6 +57,12 @@ registers between 215 and 255 ps (mean 230 ps), the port registers within
 Sign-off
 --------
 
+Verdict: ``SIGNOFF FAIL``, 27 checks passed (66 minutes); failed ir,
+rebuilt and record; not applicable frozen, antenna (the kit has no antenna
+rules), levels and faults. Sign-off's own figures: setup slack +0.165 ns and
+hold slack +0.005 ns, each the worst over the five modes and three corners;
+cell area 6,134 um2; die 17,090 um2; wire length 580 mm.
+
 Every check that reads the layout, the netlist or the bench passed::
 
     PASS  rtl          6 of 6 items passed
@@ -100,6 +106,4 @@ sets, SLVT share 1.41%, and the IR drop at 1.25 times the scan-shift power::
     drop at 1.25 x shift power = 3.324% x 1.25 x 28.414 / 89.933 = 1.313%
     PASS check_shift_ir: 1.313% at 1.25 x scan-shift power (at most 3% per rail)
 
-Not checked: the record check, since ``runs/signoff.csv`` was first written
-after this run; hand-off LEF and Liberty views, which the Makefile does not
-build yet.
+The record check failed for want of ``runs/signoff.csv``.

@@ -6,5 +6,5 @@ r02_mutants,f9027d0,bench,24,,,,,,,,mutant bench did not build; functions made a
 r03_trial,3c6bff2,detailed placement,24,34604,0.138,0,0.010,,,7733,ideal clocks; SS setup and FF hold
 r04_mutants,15f9b6c,bench,24,,,,,,,,mutants pass; 4 survivors (3 shown equal by scratch proofs and 1 listed)
 r05_first_signoff,5ead136,signoff,24,42318,0.199,0,0.009,467,0,6004.2,whole sign-off; ir 7.49%; rtl read RTL edited during run; 45 unbuffered ports
-r06_frozen_signoff,c533f82,signoff,24,44746,0.149,0,0.005,5581,0,,frozen outline; all checks pass but ir 3.32% (pending)
+r06_frozen_signoff,c533f82,signoff,24,44746,0.165,0,0.005,5581,0,6134.1,frozen outline; 27 checks pass; ir 3.32% (pending); rebuilt and record fixed after
 r07_wide_top_straps,9b9b7e0,detailed route (stopped),24,,,,,,25,,M8 and M9 straps 2.0 um at 5.6 um; router left 25 violations; not kept

@@ -24,8 +24,8 @@ commit ca68736). Bench, mutant and coverage figures are from the same run.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
-| Core clock 900 MHz at SS 0.63 V 100 C, all five modes | setup slack >= 0 | met in every mode and corner (sign-off slack 120 of 120 items) | met |
-| Hold at FF, all five modes | >= 0 | met in every mode and corner | met |
+| Core clock 900 MHz at SS 0.63 V 100 C, all five modes | setup slack >= 0 | +0.165 ns, worst over every mode and corner | met |
+| Hold at FF, all five modes | >= 0 | +0.005 ns, worst over every mode and corner | met |
 | Sustained rate | 8.0 micro-ops a cycle | 8.0 (`+test=workload`) | met |
 | Empty-queue latency | at most 5 cycles | 5 (`+test=latency`) | met |
 | Size | about 48,000 cells | 32,798 cells at synthesis, WINDOW_DEPTH 24 (the largest allowed) | missed, 68%; see `runs/r01_first_synthesis.rst` |
