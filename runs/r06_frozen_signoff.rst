@@ -106,4 +106,9 @@ sets, SLVT share 1.41%, and the IR drop at 1.25 times the scan-shift power::
     drop at 1.25 x shift power = 3.324% x 1.25 x 28.414 / 89.933 = 1.313%
     PASS check_shift_ir: 1.313% at 1.25 x scan-shift power (at most 3% per rail)
 
-The record check failed for want of ``runs/signoff.csv``.
+The record check failed for want of ``runs/signoff.csv``. A run of
+``signoff run --only placement,size,routing,slack,clocks,power,ir --record``
+on the same layout then wrote its nine main figures there (setup slack
++0.165 ns, hold slack +0.005 ns, 89.9 mW, 6,134 um2 of cells), with clocks,
+slack and routing passing again; the record check itself is first judged by
+the next whole run.
