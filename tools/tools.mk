@@ -57,6 +57,11 @@ equiv-layout: $(SYNTH_DIR)/uoq_ref_layout.v $(LAYOUT_NETLIST)
 	cd $(EQUIV_DIR)/layout && $(EQUIV) --config job.yaml > run.txt 2>&1 || { tail -5 run.txt; exit 1; }
 	@tail -1 $(EQUIV_DIR)/layout/run.txt
 
+# HOLD ECO
+# The router's hold repair pads only the ends that miss the margin, and
+# shrinks no start cell to make room, since either would spread the ECO.
+export HOLD_REPAIR_ARGS = -hold_missed_only -skip_size_down
+
 # CLOCK TREE
 # The skew bound is an option of this router's tree builder only; the flow
 # takes the value from CTS_MAX_SKEW in its settings.
