@@ -189,9 +189,11 @@ $(RESULTS_DIR)/%.png: flow/picture.tcl $(RESULTS_DIR)/%.def
 # corner, the abstract, the constraints of every mode as the timer writes
 # them, and the scan chains with their STIL description. Each model is
 # written with one corner loaded, from the written functional constraints
-# less the input drivers.
-VIEWS_DIR = $(RESULTS_DIR)/views
-VIEW_WORK = $(RESULTS_DIR)/view_work
+# less the input drivers. VIEW_FROM names the folder of the finished
+# database, such as the ECO's (make views VIEW_FROM=build/eco).
+VIEW_FROM ?= $(RESULTS_DIR)
+VIEWS_DIR = $(VIEW_FROM)/views
+VIEW_WORK = $(VIEW_FROM)/view_work
 VIEW_MODES = func shift capture mbist tap
 VIEW_CORNERS = SS TT FF
 VIEW_THREADS = 3
@@ -208,27 +210,27 @@ VIEW_SCAN = $(VIEWS_DIR)/uoq_scan_chains.txt $(VIEWS_DIR)/uoq_scan.stil
 MODEL_SDC = $(VIEW_WORK)/uoq_func_model.sdc
 
 view_session = @mkdir -p $(VIEW_WORK)/$(1) $(LOG_DIR); \
-	NUM_CORES=$(VIEW_THREADS) ROUTE_THREADS=$(VIEW_THREADS) REPORTS_DIR=$(VIEW_WORK)/$(1) $(3) \
+	NUM_CORES=$(VIEW_THREADS) ROUTE_THREADS=$(VIEW_THREADS) RESULTS_DIR=$(VIEW_FROM) REPORTS_DIR=$(VIEW_WORK)/$(1) $(3) \
 	$(PNR) -exit flow/$(2).tcl 2>&1 | tee $(LOG_DIR)/views_$(1).log
 
 .PHONY: views check-views
 views: $(VIEW_COPIES) $(VIEW_SPEF) $(VIEWS_DIR)/uoq.lef $(VIEW_SDC) $(VIEW_LIB) $(VIEW_SCAN)
 
-$(VIEW_COPIES): $(VIEWS_DIR)/uoq.%: $(call stamp,$(RESULTS_DIR)/final.%)
+$(VIEW_COPIES): $(VIEWS_DIR)/uoq.%: $(call stamp,$(VIEW_FROM)/final.%)
 	@mkdir -p $(@D)
-	cp $(RESULTS_DIR)/final.$* $@
+	cp $(VIEW_FROM)/final.$* $@
 
 # The kit has one set of extraction rules, so every corner takes the same
 # extraction, and each file says so.
-$(VIEW_SPEF): $(call stamp,$(RESULTS_DIR)/final.spef)
+$(VIEW_SPEF): $(call stamp,$(VIEW_FROM)/final.spef)
 	@mkdir -p $(@D)
-	sed '1a // One extraction of the routed database with the kit'"'"'s only rules, the same for SS, TT and FF.' $(RESULTS_DIR)/final.spef > $@
+	sed '1a // One extraction of the routed database with the kit'"'"'s only rules, the same for SS, TT and FF.' $(VIEW_FROM)/final.spef > $@
 
-$(VIEWS_DIR)/uoq.lef: $(call stamp,flow/views_abstract.tcl) $(call stamp,$(RESULTS_DIR)/final.odb) $(call stamp,$(FLOW_FILES))
+$(VIEWS_DIR)/uoq.lef: $(call stamp,flow/views_abstract.tcl) $(call stamp,$(VIEW_FROM)/final.odb) $(call stamp,$(FLOW_FILES))
 	$(call view_session,abstract,views_abstract)
 
 $(VIEW_SDC): $(VIEWS_DIR)/uoq_%.sdc: $(call stamp,flow/views_sdc.tcl) $(call stamp,constraints/uoq_%.sdc) $(call stamp,$(wildcard constraints/*.tcl)) \
-             $(call stamp,$(RESULTS_DIR)/final.odb) $(call stamp,$(VIEW_SPEF)) $(call stamp,$(ROUTE_FILES))
+             $(call stamp,$(VIEW_FROM)/final.odb) $(call stamp,$(VIEW_SPEF)) $(call stamp,$(ROUTE_FILES))
 	$(call view_session,sdc_$*,views_sdc,CORNERS="$(VIEW_CORNERS)" VIEW_MODE=$*)
 
 $(MODEL_SDC): $(call stamp,$(VIEWS_DIR)/uoq_func.sdc)
@@ -236,20 +238,20 @@ $(MODEL_SDC): $(call stamp,$(VIEWS_DIR)/uoq_func.sdc)
 	grep -v '^set_driving_cell ' $(VIEWS_DIR)/uoq_func.sdc > $@
 
 $(VIEW_LIB): $(VIEWS_DIR)/uoq_%.lib: $(call stamp,flow/views.tcl) $(call stamp,flow/views_supply_pins.py) $(call stamp,$(MODEL_SDC)) $(call stamp,$(VIEWS_DIR)/uoq_%.spef) \
-             $(call stamp,$(RESULTS_DIR)/final.odb) $(call stamp,$(FLOW_FILES))
+             $(call stamp,$(VIEW_FROM)/final.odb) $(call stamp,$(FLOW_FILES))
 	$(call view_session,model_$*,views,CORNERS=$* MODEL_SDC=$(MODEL_SDC) MODEL_LIB=$(VIEW_WORK)/uoq_$*.lib)
 	python3 flow/views_supply_pins.py $(VIEW_WORK)/uoq_$*.lib $@
 
-$(VIEW_SCAN): $(VIEWS_DIR)/uoq_scan%: $(call stamp,scripts/scan_description.py) $(call stamp,$(RESULTS_DIR)/chains.txt)
+$(VIEW_SCAN): $(VIEWS_DIR)/uoq_scan%: $(call stamp,scripts/scan_description.py) $(call stamp,$(VIEW_FROM)/chains.txt)
 	@mkdir -p $(@D)
-	python3 scripts/scan_description.py $(RESULTS_DIR)/chains.txt $@
+	python3 scripts/scan_description.py $(VIEW_FROM)/chains.txt $@
 
 # Each view against the layout: the abstract against the DEF, the models'
 # port timing and the written constraints' worst slacks against the timer
 # on the routed database, and the scan files against the netlist.
 check-views: views
 	NUM_CORES=$(VIEW_THREADS) ROUTE_THREADS=$(VIEW_THREADS) python3 scripts/check_views.py --views $(VIEWS_DIR) \
-	  --layout $(RESULTS_DIR)/final --corners "$(VIEW_CORNERS)" --modes "$(VIEW_MODES)" \
+	  --layout $(VIEW_FROM)/final --corners "$(VIEW_CORNERS)" --modes "$(VIEW_MODES)" \
 	  --timer "$(PNR) -exit" --work $(VIEW_WORK)/check
 
 # A small picture of a stage for a run record or the README, such as
@@ -273,20 +275,34 @@ ci:
 
 # SIGN-OFF
 # Every result from the sources: synthesis, each layout stage to GDS, the
-# hand-off views, then the sign-off run and the project's own checks. Both
-# run even when the first fails, and the target fails if either did. A run
-# with --record writes runs/signoff.csv; a release run (--release) compares
-# with it and cannot write it.
+# hold ECO on that database with its GDS and hand-off views, then the
+# sign-off run on the ECO's configuration and the project's own checks on
+# the ECO's netlist. Both run even when the first fails, and the target
+# fails if either did. A run with --record writes runs/signoff.csv; a
+# release run (--release) compares with it and cannot write it. Release
+# 1.0, the database before the ECO, is judged by make signoff_1_0.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+ECO_CHECKS = CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_CHAINS=$(ECO_DIR)/chains.txt
+.PHONY: signoff signoff_1_0
 signoff:
+	$(MAKE) synth
+	$(MAKE) route
+	$(MAKE) hold_eco hold_eco_gds $(ECO_DIR)/chains.txt $(ECO_DIR)/power_sources.toml
+	$(MAKE) views VIEW_FROM=$(ECO_DIR)
+	@status=0; \
+	signoff run signoff/uoq_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/uoq-eco || status=1; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL make signoff: see the sign-off report and the own checks above"; fi; \
+	exit $$status
+
+signoff_1_0:
 	$(MAKE) synth
 	$(MAKE) route views
 	@status=0; \
 	signoff run signoff/uoq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/uoq || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	if [ $$status -ne 0 ]; then echo "FAIL make signoff: see the sign-off report and the own checks above"; fi; \
+	if [ $$status -ne 0 ]; then echo "FAIL make signoff_1_0: see the sign-off report and the own checks above"; fi; \
 	exit $$status
 
 .PHONY: times clean_pnr
@@ -295,6 +311,48 @@ times:
 
 clean_pnr:
 	rm -rf $(RESULTS_DIR)
+
+# HOLD ECO
+# Release 1.1 adds hold margin to the finished 1.0 database. The 1.0 build
+# above stays as it was, and the ECO works on a copy in ECO_DIR: hold repair
+# at every sign-off corner and mode, routing of the touched nets, and
+# extraction of the written DEF by the open tool that sign-off uses. Its
+# database, DEF, netlist, parasitics and GDS take the names of the 1.0 ones.
+include eco/config.mk
+ECO_INPUTS = $(addprefix $(RESULTS_DIR)/final,.odb .def)
+ECO_SCRIPTS = eco/hold.tcl eco/extract.tcl eco/hold_rounds.py eco/config.mk
+ECO_SDC = $(wildcard constraints/uoq_*.sdc constraints/*.tcl)
+eco_env = REPORTS_DIR=$(ECO_DIR)/reports ECO_DIR=$(ECO_DIR)
+
+.PHONY: hold_eco hold_eco_gds
+hold_eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef
+hold_eco_gds: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/hold.odb: $(call stamp,$(ECO_INPUTS)) $(call stamp,$(ECO_SCRIPTS)) $(call stamp,$(ECO_SDC)) $(call stamp,$(ROUTE_FILES))
+	@mkdir -p $(ECO_DIR)/reports
+	$(eco_env) python3 eco/hold_rounds.py --start $(RESULTS_DIR)/final --dir $(ECO_DIR) \
+	  --corners "$(ECO_CORNERS)" --modes "$(ECO_MODES)" --rounds $(ECO_ROUNDS) --target $(ECO_HOLD_MARGIN) \
+	  --timer "$(PNR) -exit" --extractor "$(ECO_EXTRACTOR)" 2>&1 | tee $(ECO_DIR)/hold_rounds.log
+
+$(ECO_DIR)/hold.def $(ECO_DIR)/hold.spef: $(ECO_DIR)/hold.odb ;
+
+$(ECO_DIR)/final.odb: $(call stamp,eco/finish.tcl) $(call stamp,$(ECO_DIR)/hold.odb) $(call stamp,$(ROUTE_FILES))
+	$(eco_env) $(PNR) -exit eco/finish.tcl 2>&1 | tee $(ECO_DIR)/logs/finish.log
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb ;
+
+$(ECO_DIR)/final.spef: $(call stamp,eco/extract.tcl) $(call stamp,$(ECO_DIR)/final.def)
+	ECO_FROM=$(ECO_DIR)/final ECO_TO=$(ECO_DIR)/final $(ECO_EXTRACTOR) eco/extract.tcl > $(ECO_DIR)/logs/final_extract.log 2>&1 \
+	  || { tail -5 $(ECO_DIR)/logs/final_extract.log; exit 1; }
+
+$(ECO_DIR)/final.gds: $(call stamp,flow/gds_merge.py) $(call stamp,$(ECO_DIR)/final.def)
+	$(PYTHON) flow/gds_merge.py $(ECO_DIR)/final.def $@ 2>&1 | tee $(ECO_DIR)/logs/gds_merge.log
+
+# The chains and the supply points are those of 1.0, since the ECO moves
+# no flop and no strap.
+$(ECO_DIR)/chains.txt $(ECO_DIR)/power_sources.toml: $(ECO_DIR)/%: $(call stamp,$(RESULTS_DIR)/%)
+	@mkdir -p $(@D)
+	cp $(RESULTS_DIR)/$* $@
 
 # PROJECT CHECKS
 # The checks that sign-off does not make. They run on CHECK_NETLIST, the
