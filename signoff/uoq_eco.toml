@@ -6,14 +6,10 @@ name = "uoq-eco"
 layout = "build/eco/final"
 netlist = "build/synth/uoq.v"
 
-# The ECO adds hold buffers and nothing else. Fill cells are taken out
-# before the buffers are placed and put back afterwards, so fill is left out
-# of the placement comparison.
+# The ECO adds hold buffers in free sites between the locked start cells.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "hold buffers are placed in the free sites between locked start cells, and the fill cells around them are placed again"
 
 # ECO GOALS
 [[goal]]
