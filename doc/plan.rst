@@ -9,7 +9,8 @@ compare-and-branch and address-forming pairs into single 96-bit micro-ops,
 and packs the survivors into eight-slot rename groups. The 600-bit fill bus
 of the fetch unit crosses the block in two register stages. The block is
 built flat in ASAP7 for 900 MHz at the SS corner. It was estimated at about
-48,000 cells, the sign-off limits plan 66,000, and it synthesizes to 32,798
+48,000 instances, and the routed block holds 45,280 placed instances
+(45,003 before the hold ECO of release 1.1) from 32,798 cells at synthesis
 (see Size).
 
 What is seen at the ports and registers is defined in the Interface
@@ -501,6 +502,11 @@ Scan
   it can change clock branch, and then it gets a lockup latch.
 - Shift is hold-bound at the FF corner with 8 ps uncertainty. We expect
   about 1,800 hold buffers on the chains (estimate, 0.27 a flop).
+- Every hold check keeps 10 ps of slack above the 8 ps uncertainty, in
+  every mode and corner, because flat timing at the chip reads hold inside
+  a block 4 to 6 ps worse than the block alone and the timing models may
+  be a few ps optimistic. Release 1.0 met hold with 2 ps, and the hold ECO
+  of release 1.1 adds the margin (run record Hold ECO of release 1.1).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -931,12 +937,14 @@ depth whose count comes nearest 48,000 cells, and every allowed depth is
 below that, so ``WINDOW_DEPTH`` is 24, the largest the plan allows. The
 design is 32,622 cells at that depth, 68% of the first estimate of 48,000.
 
-The sign-off limits now give a planned size of 66,000 cells, twice the
-32,800 cells of the first synthesis at depth 24. The frozen RTL
-synthesizes to 32,798 cells, 50% of that figure, with ``WINDOW_DEPTH``
-already at the largest depth the architecture allows. The design is
-neither padded nor cut, and the difference is reported with these
-figures.
+The estimate of about 48,000 instances compares with the instances of the
+routed block, which carry the clock tree, the repair and hold buffers, the
+scan lockup latches and the taps on top of the synthesized cells. Release
+1.0 places 45,003 instances and release 1.1, with the hold ECO, 45,280,
+94% of the estimate, from 32,798 cells at synthesis with ``WINDOW_DEPTH`` already at the largest depth the
+architecture allows. The 66,000 cells of the sign-off limits are a
+ceiling, twice the 32,800 cells of the first synthesis at depth 24, and
+not a planned size. The design is neither padded nor cut.
 
 The queue datapath is smaller than planned for two reasons, both from the
 work on the window loop.

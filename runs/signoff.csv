@@ -16,3 +16,20 @@ uoq,setup_slack_ns,0.105596
 uoq,synth_cells,32789
 uoq,timed_endpoints,80295
 uoq,wire_length_um,585130
+uoq-eco,bench_empty_queue_latency_cycles,5
+uoq-eco,bench_power_from_ns,634.4
+uoq-eco,bench_power_to_ns,1346.1
+uoq-eco,bench_uops_per_cycle,8
+uoq-eco,cell_area_um2,6169.69
+uoq-eco,core_area_um2,16799.2
+uoq-eco,die_area_um2,17090.3
+uoq-eco,excepted_endpoints,7112
+uoq-eco,exceptions,25
+uoq-eco,hold_slack_ns,0.011014
+uoq-eco,max_delays_ns,42.222
+uoq-eco,period_ns,1.111
+uoq-eco,power_mw,72.1551
+uoq-eco,setup_slack_ns,0.10559
+uoq-eco,synth_cells,32789
+uoq-eco,timed_endpoints,80295
+uoq-eco,wire_length_um,585918
