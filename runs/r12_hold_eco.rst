@@ -23,8 +23,8 @@ Counted by ``scripts/hold_table.py`` from the timing facts of the release
 1.0 sign-off run (``timing/MODE/CORNER/sta.tsv``). Input port means that
 the path starts at a port, scan shift that it ends at a scan input or a
 lockup latch, and register the other paths between flops. No output port
-and no macro input was under 10 ps, and the 50 ps hold of the macros'
-inputs is met with room at every corner.
+and no macro input was under 10 ps. The macro inputs, with their 50 ps
+hold, kept at least 30.1 ps at FF.
 
 ::
 
@@ -127,6 +127,7 @@ Commit        Sign-off, ECO configuration           Own checks on ECO netlist   
 ============  ====================================  ==========================  ======  ========
 3c0337e       SIGNOFF FAIL: frozen, record          all five pass               1       65 min
 6211594       SIGNOFF PASS, 30 checks (--record)    all five pass               0       82 min
+eb6d039       SIGNOFF PASS, 31 checks (--release)   all five pass               0       77 min
 ============  ====================================  ==========================  ======  ========
 
 The first run, on the working build of the ECO's first version (its final
@@ -150,7 +151,31 @@ It wrote the ``uoq-eco`` rows of ``runs/signoff.csv``::
     SIGNOFF PASS uoq-eco: 30 passed; not applicable: antenna, levels, faults, record
     PASS own checks: check-scan-shift check-reset-x check-mbist-gates check-slvt check-shift-ir
 
-Both runs judged the same final DEF.
+The release run, ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12``
+on a clean clone of commit eb6d039, compared its figures with those rows and
+passed the record check::
+
+    PASS  frozen       6 of 6 items passed, 489 s
+    PASS  slack        120 of 120 items passed, 698 s
+    PASS  ir           2 of 2 items passed, 1130 s
+    PASS  exceptions   3 of 3 items passed, 3544 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: synth_cells=32789 cell_area_um2=6169.7 wire_length_um=5.8592e+05 power_mw=72.155 setup_slack_ns=0.10559 hold_slack_ns=0.011014
+    SIGNOFF PASS uoq-eco: 31 passed; not applicable: antenna, levels, faults
+    PASS own checks: check-scan-shift check-reset-x check-mbist-gates check-slvt check-shift-ir
+
+All three runs judged the same final DEF, byte for byte.
+
+Release 1.0's configuration was run on the 1.0 database of the 6211594
+build with ``--only lock,rebuilt,frozen,slack,goals,record``. Slack passed
+(120 of 120, setup +0.1056 ns, hold +0.001969 ns, as in release 1.0) and
+record passed (4 of 4). Goals failed only because that selection measures
+neither the bench figures nor the die area that the goals name. The whole
+of ``make signoff_1_0`` was not run again.
+
+CI (``.ci/run`` on a clean clone with an empty home) passed in 12 min 12 s
+on commit eb6d039.
 
 Results
 -------

@@ -14,3 +14,4 @@ r10_release,ec49c4e,signoff,24,32789,0.106,0,0.002,4152,0,6153.5,make signoff fr
 r11_release,aadf6cf,signoff,24,32789,0.106,0,0.002,4152,0,6153.5,release 1.0: make signoff --release from a clean checkout: SIGNOFF PASS, 30 checks, own checks pass; same DEF as d35cccf
 r12_hold_eco_first,3c0337e,signoff,24,32789,0.106,0,0.011,4152,0,6169.7,hold ECO on the 1.0 database (277 buffers), working build with the DEF of 6211594: SIGNOFF FAIL on frozen (an exception that matched nothing) and record (no rows yet); all else passes; own checks pass
 r12_hold_eco,6211594,signoff,24,32789,0.106,0,0.011,4152,0,6169.7,hold ECO: make signoff --record from a clean checkout: SIGNOFF PASS on the ECO configuration, 30 checks; own checks pass; hold 11.0 ps FF 16.8 TT 24.5 SS; ir 1.89% VDD 1.87% VSS
+r12_release_1_1,eb6d039,signoff,24,32789,0.106,0,0.011,4152,0,6169.7,release 1.1: make signoff --release from a clean checkout: SIGNOFF PASS on the ECO configuration, 31 checks with record; own checks pass; same DEF as 6211594

@@ -19,14 +19,15 @@ ports. Ports are ticks outside the die edge: the fill bus enters on the
 west and leaves on the east, decode is on the north and rename on the
 south. The supply grid and the signal wires are not drawn.
 
-**Release 1.1: hold ECO on release 1.0.** Release 1.1 adds 277 hold
+**Release 1.1, commit eb6d039: signed off.** Release 1.1 adds 277 hold
 buffers to the finished 1.0 database as an ECO (`eco/`, `make hold_eco`),
 so that the block keeps at least 10 ps of hold slack for chip-level timing.
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-6211594 built 1.0, applied the ECO and gave SIGNOFF PASS (30 checks) on
-the ECO's sign-off configuration `signoff/uoq_eco.toml`, with every own
-check passing on the ECO's netlist (`runs/r12_hold_eco.rst`). The release
-run under the release bars is still to be made.
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+eb6d039 built 1.0, applied the ECO, rebuilt the hand-off views and gave
+SIGNOFF PASS (31 checks) under the release bars on the ECO's sign-off
+configuration `signoff/uoq_eco.toml`, with every own check passing on the
+ECO's netlist (`runs/r12_hold_eco.rst`). Commits after eb6d039 change only
+documents and run records.
 
 **Release 1.0, commit aadf6cf: signed off.** `make signoff_1_0` rebuilds
 it and judges it with its own configuration `signoff/uoq.toml`
@@ -37,10 +38,11 @@ is fixed at a die of 170.154 x 100.44 um (17,090 um2).
 
 ## Targets and results
 
-Figures are from the `make signoff --record` build of commit 6211594,
-judged by the sign-off command on the ECO's configuration
-(`runs/r12_hold_eco.rst`, `runs/signoff.csv`). The project's own checks ran
-on the same final netlist.
+Figures are from the release build of commit eb6d039, judged by the sign-off
+command on the ECO's configuration under the release bars
+(`runs/r12_hold_eco.rst`, `runs/signoff.csv`); the `--record` build of
+commit 6211594 gave the same final DEF and figures. The project's own
+checks ran on the same final netlist.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
@@ -113,8 +115,8 @@ content of one of its inputs changes, not its date.
 lock,design,bench,mutants,coverage`, synthesis, the flow through global
 placement and chain stitch, the floorplan and scan rule check, equivalence of
 the stitched netlist with the RTL, and `signoff run --early` on the stitched
-DEF. It passed in 11 min 48 s on 15 cores on a clean clone of commit
-603dce1 with an empty home folder.
+DEF. It passed in 12 min 12 s on 15 cores on a clean clone of commit
+eb6d039 with an empty home folder.
 
 ### Hand-off views
 
