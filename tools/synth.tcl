@@ -28,7 +28,7 @@ set_keep_registers
 set_reset_inputs {rst_n apb_presetn tap_trst_n}
 read_rtl -top uoq -parameter WINDOW_DEPTH=$window_depth {*}$rtl_files
 set_keep_hierarchy -all -across
-read_sdc -read_dir /opt/signoff $sdc_file
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc_file
 
 # TIMING GOAL
 # Port budgets count from the registers' mean clock arrival, so the clocks are taken as ideal here. The skew that the

@@ -13,8 +13,8 @@ EQUIV := eqcheck
 WINDOW_DEPTH ?= $(shell sed -n 's/.*parameter WINDOW_DEPTH = \([0-9]*\).*/\1/p' rtl/uoq.v)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SYNTH_SDC ?= constraints/uoq_func.sdc
-SYNTH_DIR := build/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/uoq.v
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/uoq.v
 SYNTH_CMD = $(SYNTH) --no-guess tools/synth.tcl
 
 # Synthesis and both references read a copy of the RTL taken when synthesis starts, so an edit during a run
@@ -31,7 +31,7 @@ $(SYNTH_DIR)/window_depth: FORCE
 	@echo $(WINDOW_DEPTH) | cmp -s - $@ || echo $(WINDOW_DEPTH) > $@
 
 $(SYNTH_NETLIST): $(call stamp,tools/synth.tcl tools/libraries.tcl $(SYNTH_DIR)/window_depth $(RTL_FILES) \
-                  $(wildcard constraints/*.sdc constraints/*.tcl))
+                  $(sort $(wildcard constraints/*.sdc constraints/*.tcl $(dir $(SYNTH_SDC))*.sdc $(dir $(SYNTH_SDC))*.tcl)))
 	rm -rf $(SYNTH_DIR)/rtl
 	mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
@@ -41,7 +41,7 @@ $(SYNTH_NETLIST): $(call stamp,tools/synth.tcl tools/libraries.tcl $(SYNTH_DIR)/
 
 # EQUIVALENCE
 # The checker refuses paths through the build link, so it works in the real folder behind it.
-EQUIV_DIR = $(shell readlink -f build)/eq
+EQUIV_DIR ?= $(shell readlink -f build)/eq
 LAYOUT_NETLIST ?= build/pnr/uoq.v
 
 equiv: $(SYNTH_NETLIST)
