@@ -5,25 +5,48 @@ SHELL := /bin/bash
 .SECONDARY:
 .DEFAULT_GOAL := place
 
-export RESULTS_DIR = build/pnr
-export REPORTS_DIR = build/pnr/reports
-export LOG_DIR     = build/pnr/logs
+# SPEED GRADE
+# GRADE=1000 builds the 1.0 GHz grade in build/g1000, with its own
+# constraints and the settings of flow/grade_1000.mk. The 900 MHz grade is
+# the default and builds in build.
+GRADE ?= 900
+GRADE_DIR_900  = build
+GRADE_DIR_1000 = build/g1000
+GRADE_DIR = $(GRADE_DIR_$(GRADE))
+ifeq ($(GRADE_DIR),)
+$(error GRADE is 900 or 1000)
+endif
+
+export RESULTS_DIR = $(GRADE_DIR)/pnr
+export REPORTS_DIR = $(RESULTS_DIR)/reports
+export LOG_DIR     = $(RESULTS_DIR)/logs
 LAYOUT_NETLIST ?= $(RESULTS_DIR)/5_scan_stitch.v
+SYNTH_DIR = $(GRADE_DIR)/synth
+EQUIV_DIR = $(shell mkdir -p $(GRADE_DIR) && readlink -f $(GRADE_DIR))/eq
+ECO_DIR   = $(GRADE_DIR)/eco
+OWN_DIR   = $(GRADE_DIR)/own
 
 # CONTENT STAMPS
 # A target is remade when the content of an input changes, not its date.
 # Each input has a stamp with its hash, rewritten only when the hash changes,
-# and targets depend on the stamps.
-STAMP_DIR = build/stamps
+# and targets depend on the stamps. Each grade keeps its own stamps, so that
+# both can build side by side.
+STAMP_DIR = $(GRADE_DIR)/stamps
 stamp = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
 $(STAMP_DIR)/%.sha256: %
 	@mkdir -p $(@D)
 	@sha256sum $< | cut -d' ' -f1 > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+include flow/config.mk
+MODE_SDC_STEM = constraints/uoq_
+ifeq ($(GRADE),1000)
+include flow/grade_1000.mk
+endif
+export MODE_SDC_STEM
+
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
-include flow/config.mk
 
 export NUM_CORES ?= 6
 export NETLIST   ?= $(SYNTH_NETLIST)
@@ -31,8 +54,8 @@ export FLOW_SDC  ?= constraints/uoq_flow.sdc
 export FUNC_SDC  ?= constraints/uoq_func.sdc
 export RTL_FILES
 
-SDC_FILES = $(FLOW_SDC) $(FUNC_SDC) $(wildcard constraints/*.tcl)
-FLOW_FILES = flow/setup.tcl flow/config.mk
+SDC_FILES = $(FLOW_SDC) $(FUNC_SDC) $(sort $(wildcard constraints/*.tcl $(dir $(FUNC_SDC))*.tcl))
+FLOW_FILES = flow/setup.tcl flow/config.mk $(filter flow/grade_%,$(MAKEFILE_LIST))
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own
@@ -175,6 +198,14 @@ check_%: $(RESULTS_DIR)/%.odb scripts/check_floorplan.tcl signoff/uoq.limits.tom
 	@mkdir -p $(LOG_DIR)
 	CHECK_STAGE=$* $(PNR) -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_$*.log
 
+# MACRO DERATES
+# The 1.0 GHz grade derates the register file, which has only a typical
+# view, by the kit's own spread between TT and SS or FF. The factors are
+# derived from the kit's Liberty and written into the grade's constraints.
+.PHONY: macro_derates
+macro_derates:
+	python3 scripts/macro_derates.py $(PLATFORM_DIR)/lib/NLDM constraints/uoq_1000/macro_derates.tcl
+
 # PICTURE
 # The router cannot draw, so the open tool draws the DEF.
 .PHONY: picture
@@ -195,6 +226,7 @@ VIEW_FROM ?= $(RESULTS_DIR)
 VIEWS_DIR = $(VIEW_FROM)/views
 VIEW_WORK = $(VIEW_FROM)/view_work
 VIEW_MODES = func shift capture mbist tap
+SDC_TCL = $(sort $(wildcard constraints/*.tcl $(dir $(MODE_SDC_STEM))*.tcl))
 VIEW_CORNERS = SS TT FF
 VIEW_THREADS = 3
 export VIEWS_DIR
@@ -229,7 +261,7 @@ $(VIEW_SPEF): $(call stamp,$(VIEW_FROM)/final.spef)
 $(VIEWS_DIR)/uoq.lef: $(call stamp,flow/views_abstract.tcl) $(call stamp,$(VIEW_FROM)/final.odb) $(call stamp,$(FLOW_FILES))
 	$(call view_session,abstract,views_abstract)
 
-$(VIEW_SDC): $(VIEWS_DIR)/uoq_%.sdc: $(call stamp,flow/views_sdc.tcl) $(call stamp,constraints/uoq_%.sdc) $(call stamp,$(wildcard constraints/*.tcl)) \
+$(VIEW_SDC): $(VIEWS_DIR)/uoq_%.sdc: $(call stamp,flow/views_sdc.tcl) $(call stamp,$(MODE_SDC_STEM)%.sdc) $(call stamp,$(SDC_TCL)) \
              $(call stamp,$(VIEW_FROM)/final.odb) $(call stamp,$(VIEW_SPEF)) $(call stamp,$(ROUTE_FILES))
 	$(call view_session,sdc_$*,views_sdc,CORNERS="$(VIEW_CORNERS)" VIEW_MODE=$*)
 
@@ -252,7 +284,7 @@ $(VIEW_SCAN): $(VIEWS_DIR)/uoq_scan%: $(call stamp,scripts/scan_description.py) 
 check-views: views
 	NUM_CORES=$(VIEW_THREADS) ROUTE_THREADS=$(VIEW_THREADS) python3 scripts/check_views.py --views $(VIEWS_DIR) \
 	  --layout $(VIEW_FROM)/final --corners "$(VIEW_CORNERS)" --modes "$(VIEW_MODES)" \
-	  --timer "$(PNR) -exit" --work $(VIEW_WORK)/check
+	  --sdc-stem $(MODE_SDC_STEM) --timer "$(PNR) -exit" --work $(VIEW_WORK)/check
 
 # A small picture of a stage for a run record or the README, such as
 # make small_picture PICTURE_STAGE=6_detail_place PICTURE_NAME=runs/trial_placement
@@ -274,26 +306,53 @@ ci:
 	signoff run signoff/uoq.toml --early $(RESULTS_DIR)/5_scan_stitch.def -j 12
 
 # SIGN-OFF
-# Every result from the sources: synthesis, each layout stage to GDS, the
-# hold ECO on that database with its GDS and hand-off views, then the
-# sign-off run on the ECO's configuration and the project's own checks on
-# the ECO's netlist. Both run even when the first fails, and the target
-# fails if either did. A run with --record writes runs/signoff.csv; a
-# release run (--release) compares with it and cannot write it. Release
-# 1.0, the database before the ECO, is judged by make signoff_1_0.
-SIGNOFF_JOBS ?= 12
+# Every result from the sources for both grades: synthesis, each layout
+# stage to GDS, the hold ECO on that database with its GDS and hand-off
+# views, then the sign-off run and the project's own checks on the ECO's
+# netlist. The 900 MHz grade is release 1.1, the hold ECO on the finished
+# 1.0 database, and the 1.0 GHz grade is compared with it. The grades build
+# and are judged side by side, each sign-off run with SIGNOFF_JOBS jobs.
+# Every part runs even when another fails, and the target fails if any did.
+# A run with --record writes runs/signoff.csv; a release run (--release)
+# compares with it and cannot write it. Release 1.0, the database before the
+# ECO, is judged by make signoff_1_0, and the grade alone by make
+# signoff_1000.
+SIGNOFF_JOBS ?= 7
 SIGNOFF_FLAGS ?=
-ECO_CHECKS = CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_CHAINS=$(ECO_DIR)/chains.txt
-.PHONY: signoff signoff_1_0
+SIGNOFF_CONFIG_900  = signoff/uoq_eco.toml
+SIGNOFF_CONFIG_1000 = signoff/uoq_1000.toml
+SIGNOFF_OUT_900  = build/signoff/uoq-eco
+SIGNOFF_OUT_1000 = build/signoff/uoq-1000
+.PHONY: signoff signoff_1_0 signoff_1000 build_900 build_1000 judge_900 judge_1000
 signoff:
-	$(MAKE) synth
-	$(MAKE) route
-	$(MAKE) hold_eco hold_eco_gds $(ECO_DIR)/chains.txt $(ECO_DIR)/power_sources.toml
-	$(MAKE) views VIEW_FROM=$(ECO_DIR)
 	@status=0; \
-	signoff run signoff/uoq_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/uoq-eco || status=1; \
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || status=1; \
-	if [ $$status -ne 0 ]; then echo "FAIL make signoff: see the sign-off report and the own checks above"; fi; \
+	$(MAKE) -k -j 2 --no-print-directory build_900 build_1000 || status=1; \
+	$(MAKE) -k -j 2 --no-print-directory judge_900 judge_1000 || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL make signoff: see the sign-off reports and the own checks above"; fi; \
+	exit $$status
+
+signoff_1000:
+	$(MAKE) --no-print-directory build_900
+	$(MAKE) --no-print-directory build_1000
+	$(MAKE) --no-print-directory judge_1000
+
+build_900 build_1000: build_%:
+	$(MAKE) GRADE=$* synth
+	$(MAKE) GRADE=$* route
+	$(MAKE) GRADE=$* hold_eco hold_eco_gds
+	$(MAKE) GRADE=$* grade_views
+
+# The grade's own folders come from GRADE, given on the command line.
+.PHONY: grade_views
+grade_views: $(ECO_DIR)/chains.txt $(ECO_DIR)/power_sources.toml
+	$(MAKE) views VIEW_FROM=$(ECO_DIR)
+
+judge_900 judge_1000: judge_%:
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG_$*) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_$*) || status=1; \
+	$(MAKE) --no-print-directory GRADE=$* own-checks \
+	  CHECK_NETLIST=$(GRADE_DIR_$*)/eco/final.v CHECK_CHAINS=$(GRADE_DIR_$*)/eco/chains.txt || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL grade $*: see the sign-off report and the own checks above"; fi; \
 	exit $$status
 
 signoff_1_0:
@@ -321,7 +380,7 @@ clean_pnr:
 include eco/config.mk
 ECO_INPUTS = $(addprefix $(RESULTS_DIR)/final,.odb .def)
 ECO_SCRIPTS = eco/hold.tcl eco/extract.tcl eco/hold_rounds.py eco/config.mk
-ECO_SDC = $(wildcard constraints/uoq_*.sdc constraints/*.tcl)
+ECO_SDC = $(wildcard $(MODE_SDC_STEM)*.sdc) $(SDC_TCL)
 eco_env = REPORTS_DIR=$(ECO_DIR)/reports ECO_DIR=$(ECO_DIR)
 
 .PHONY: hold_eco hold_eco_gds
@@ -359,7 +418,6 @@ $(ECO_DIR)/chains.txt $(ECO_DIR)/power_sources.toml: $(ECO_DIR)/%: $(call stamp,
 # routed netlist unless another is named, with its chain file, and the shift
 # IR drop on the database and SPEF beside it.
 include tools/checks.mk
-OWN_DIR = build/own
 CHECK_NETLIST ?= $(RESULTS_DIR)/final.v
 CHECK_CHAINS ?= $(RESULTS_DIR)/chains.txt
 CELL_MODELS = $(OWN_DIR)/cell_models.v

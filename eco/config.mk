@@ -1,8 +1,4 @@
 # HOLD ECO
-# The ECO starts from the finished 1.0 database and works in ECO_DIR.
-ECO_DIR   = build/eco
-ECO_START = build/pnr/final
-
 # Hold is repaired at every sign-off corner in every mode, the fast corner
 # first, with one corner loaded at a time as sign-off loads them.
 ECO_CORNERS = FF TT SS

@@ -18,7 +18,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # any wires and chose a register 10 ps late at FF.
 read_spef $from.spef
 set ::clock_tree_built 1
-read_sdc constraints/uoq_$mode.sdc
+read_sdc $::env(MODE_SDC_STEM)$mode.sdc
 
 proc hold_ps {} {
   expr {[sta::worst_slack_cmd min] * 1e12}

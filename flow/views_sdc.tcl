@@ -14,7 +14,7 @@ foreach corner $::env(CORNERS) {
 # the registers behind them have no clock in that mode. Unconstrained
 # endpoints are therefore listed and let pass here; any other fault of the
 # constraints still stops the session.
-if {[catch {read_tree_constraints constraints/uoq_$mode.sdc} message]} {
+if {[catch {read_tree_constraints $::env(MODE_SDC_STEM)$mode.sdc} message]} {
   if {![string match "*unconstrained endpoints*" $message]} {
     error $message
   }

@@ -18,6 +18,7 @@ parser.add_argument("--only", nargs="+", default=["files", "abstract", "liberty"
                     choices=["files", "abstract", "liberty", "sdc", "scan"])
 parser.add_argument("--corners", default="SS TT FF")
 parser.add_argument("--modes", default="func shift capture mbist tap")
+parser.add_argument("--sdc-stem", default="constraints/uoq_", help="each mode's own SDC is this stem, the mode and .sdc")
 parser.add_argument("--timer", default="", help="command that runs a timing script, such as the router with its exit option")
 parser.add_argument("--work", default="build/pnr/view_work/check", help="folder for the timing sessions")
 parser.add_argument("--model-ps", type=float, default=5.0, help="largest gap by which a model's port timing may be optimistic")
@@ -488,7 +489,7 @@ def check_sdc():
         if "source" in commands_used or procedures:
             differ(f"{path} sources a file or uses a sourced procedure: {' '.join(procedures) or 'source'}")
         references = set(re.findall(r"-reference_pin \[get_pins \{(\S+)\}\]", text))
-        own = worst_slacks(session(f"sdc_{mode}_own", CORNERS, f"constraints/uoq_{mode}.sdc", commands, strict=True), f"{mode} own")
+        own = worst_slacks(session(f"sdc_{mode}_own", CORNERS, f"{options.sdc_stem}{mode}.sdc", commands, strict=True), f"{mode} own")
         alone = worst_slacks(session(f"sdc_{mode}_written", CORNERS, path, commands, strict=True), f"{mode} written")
         if alone.pop("unconstrained", None) != own.pop("unconstrained", None):
             differ(f"{path} leaves another number of endpoints unconstrained than the mode's own SDC")

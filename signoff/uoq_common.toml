@@ -1,31 +1,9 @@
-design = "design.json"
 patience = 3
 
 [files]
 synth = "$netlist"
 def = "$layout.def"
 gds = "$layout.gds"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/uoq_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/uoq_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/uoq_capture.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/uoq_mbist.sdc"]
-
-[[mode]]
-name = "tap"
-sdc = ["constraints/uoq_tap.sdc"]
 
 # MACROS
 [[macro]]
@@ -81,16 +59,6 @@ input_ns = [0.0, 4.0]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func", "capture", "mbist", "tap"]
-input_ns = [0.0, 0.444]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func", "capture", "mbist", "tap"]
-output_ns = [0.0, 0.444]
 
 # CROSSINGS
 [[crossing]]
@@ -153,12 +121,3 @@ reason = "lockup latches of the scan chains where a chain passes between clocks 
 what = "unread_input"
 names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register has a writable bit above bit 1, so the upper write data bits are ignored as the interface specification says"
-
-# GENERATED VIEWS
-[[rebuilt]]
-committed = "signoff/uoq_power_sources.toml"
-built = "build/pnr/power_sources.toml"
-
-[[rebuilt]]
-committed = "signoff/uoq_scan_chains.txt"
-built = "build/pnr/chains.txt"
