@@ -60,6 +60,11 @@ def main():
         return found[0]
 
     # START
+    # A round that repairs nothing writes no database, so the files of an
+    # earlier run must not stand in for it.
+    for old in work.glob("*"):
+        if old.is_file() and re.match(r"(\d+_\w+|hold|check\d+)\.(odb|def|spef|txt)$", old.name):
+            old.unlink()
     current = work / "0_start"
     for suffix in (".odb", ".def"):
         shutil.copyfile(args.start + suffix, current.with_suffix(suffix))
