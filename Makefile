@@ -206,6 +206,19 @@ check_%: $(RESULTS_DIR)/%.odb scripts/check_floorplan.tcl signoff/uoq.limits.tom
 macro_derates:
 	python3 scripts/macro_derates.py $(PLATFORM_DIR)/lib/NLDM constraints/uoq_1000/macro_derates.tcl
 
+# The same derates on release 1.1 at its own period, in the timer that
+# sign-off uses, one corner a session, without changing release 1.1.
+STUDY_LAYOUT ?= build/eco/final
+.PHONY: macro_derate_study
+macro_derate_study:
+	@mkdir -p $(LOG_DIR)
+	for corner in SS FF; do \
+	  STUDY_CORNER=$$corner STUDY_LAYOUT=$(STUDY_LAYOUT) STUDY_SDC=constraints/uoq_func.sdc \
+	    openroad -no_init -exit scripts/macro_derate_study.tcl > $(LOG_DIR)/macro_derate_study_$$corner.log 2>&1 \
+	    || { tail -5 $(LOG_DIR)/macro_derate_study_$$corner.log; exit 1; }; \
+	  grep '^STUDY' $(LOG_DIR)/macro_derate_study_$$corner.log; \
+	done
+
 # PICTURE
 # The router cannot draw, so the open tool draws the DEF.
 .PHONY: picture
@@ -296,14 +309,18 @@ small_picture: $(RESULTS_DIR)/$(PICTURE_STAGE).def
 # CONTINUOUS INTEGRATION
 # Sign-off's own groups, the layout through global placement and the chain
 # stitch with its rules, equivalence of that netlist, and the early sign-off
-# run on its DEF.
+# run on its DEF, for the 900 MHz grade and then for the 1.0 GHz grade.
 .PHONY: ci
 ci:
 	signoff run signoff/uoq.toml --only lock,design,bench,mutants,coverage -j 12 --out build/signoff/ci
 	$(MAKE) synth
 	$(MAKE) scan_stitch check_floorplan
 	$(MAKE) equiv-layout
-	signoff run signoff/uoq.toml --early $(RESULTS_DIR)/5_scan_stitch.def -j 12
+	signoff run signoff/uoq.toml --early $(RESULTS_DIR)/5_scan_stitch.def -j 12 --out build/signoff/ci-early
+	$(MAKE) GRADE=1000 synth
+	$(MAKE) GRADE=1000 scan_stitch check_floorplan
+	$(MAKE) GRADE=1000 equiv-layout
+	signoff run signoff/uoq_1000.toml --early $(GRADE_DIR_1000)/pnr/5_scan_stitch.def -j 12 --out build/signoff/ci-1000-early
 
 # SIGN-OFF
 # Every result from the sources for both grades: synthesis, each layout
