@@ -270,3 +270,58 @@ Three weaknesses were found that the change did not bring in.
   edge of a core reset. Results of a completed run are kept, as the
   Interface specification says, but an aborted run's last read can still
   be recorded.
+
+Review of the 1.0 GHz grade
+---------------------------
+
+The plan of the 1.0 GHz grade was read before the grade was built, against
+the requirements, the Design plan and the grade's limits. Each row is a
+fault that the reading found, with the fix that the grade was built with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 32 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - **Fill bus budget scaled with the cycle.** A budget taken as the
+       same share of the shorter cycle (500 ps for the fill bus) lets the
+       block use 470 ps, while the fetch unit's wire to the west edge
+       still needs its 555 ps, so the chip path misses by 55 ps.
+     - minor
+     - The port budgets keep their 900 MHz figures in picoseconds (440,
+       500 and 555 ps) in the grade's limits and constraints.
+     - the grade's slack and sdc checks in sign-off
+   * - **Macro view typical only.** The worst 900 MHz paths end at the
+       macros (``side_q`` into bank 5, +105.6 ps at 1.111 ns, about -5 ps
+       at 1.000 ns). The macro keeps its 50 ps setup at SS while the kit's
+       own cells slow down by 1.35 to 1.47 times, so a path signed off at
+       0 ps may miss by about 20 ps.
+     - serious
+     - The macro's delays and checks are derated at SS and FF by the kit's
+       own corner spread, derived from the kit's Liberty (see 1.0 GHz
+       grade in the Design plan).
+     - the grade's slack check with the derates, and the same timing of
+       the release 1.1 database (run record Release 1.1 timed at 1.0 GHz)
+   * - **Supply straps not compared.** The grid may change inside the
+       block, but the M8 and M9 straps are the supply pins under the
+       chip's bumps, and sign-off's pin comparison skips supply terminals.
+     - serious
+     - The straps are kept, and the grade's ``[frozen]`` table compares
+       layers M8, V8 and M9 with the release 1.1 final DEF, beside pins,
+       pin order and outline.
+     - the grade's frozen check
+   * - **Open row on a 900 MHz configuration.** A pending row that names a
+       900 MHz configuration would turn a failing release 1.1 rebuild into
+       SIGNOFF OPEN inside ``make signoff``.
+     - serious
+     - Pending rows name only the grade's configuration or its own checks.
+     - the release run's ``--release`` on the release 1.1 configuration
+   * - **Release of an open grade.** With the grade open, ``--release``
+       fails, so the release could not be made as planned.
+     - minor
+     - An open grade is released from a ``--record`` run, and the README
+       says that the grade is not signed off.
+     - the release 1.2 run record

@@ -996,6 +996,92 @@ wrappers), at ``WINDOW_DEPTH`` 24 and 32,798 cells, and the outline was
 fixed then (see Floorplan). A later change to the RTL must cite the report,
 the design review finding or the failing test that calls for it.
 
+1.0 GHz grade
+-------------
+
+The block has a second speed grade at 1.0 GHz in the same outline, with
+the same pins and the same M8 and M9 straps, so that the chip can swap its
+views for those of the 900 MHz grade without a change to its floorplan or
+bumps. The grade is a build variant (``make GRADE=1000``) of the frozen
+RTL, built with the flow's scripts under its own constraints in
+``constraints/uoq_1000``, into ``build/g1000``. Its sign-off configuration
+is ``signoff/uoq_1000.toml`` with its own design description
+(``designs/uoq_1000.json``), since the clock period differs.
+
+Clocking and budgets
+~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 1.000 ns in func, capture, mbist and tap, and at 10 ns in
+shift as before. ``apb_pclk`` (10 ns), ``tap_tck`` (40 ns), the clock
+uncertainties (30 ps setup, 8 ps hold) and every other limit are those of
+the 900 MHz grade. The chip's wires to the block keep their lengths, so
+the port budgets keep their picosecond figures, and the block keeps the
+rest of the shorter cycle:
+
+=====================  ==============  ==================================
+Ports                  Outside (ps)    Inside, after 30 ps uncertainty (ps)
+=====================  ==============  ==================================
+decode                 440             530
+rename                 500             470
+fill bus, each way     555             415
+APB                    4,000           5,970 of 10,000
+scan ports (capture)   400             570
+=====================  ==============  ==================================
+
+The scan ports keep 40% of the period at the core rate, as in the 900 MHz
+grade. The layout flow's own constraints run ``apb_pclk`` at ten core
+periods in phase with ``clk``, which is its real 10 ns.
+
+Register file derates
+~~~~~~~~~~~~~~~~~~~~~
+
+The register file has only a typical Liberty view, and the 900 MHz
+constraints derate its delays by 10%. At 1.0 GHz the macro paths close
+with only tens of picoseconds to spare, so the grade also derates the
+macro by the kit's own spread between TT and the corner of each session,
+on the safe side. ``scripts/macro_derates.py`` derives the factors from
+the kit's LVT and SLVT Liberty (``make macro_derates``) and writes them into
+``constraints/uoq_1000/macro_derates.tcl``:
+
+- Delays are read at the middle of each table (40 ps input slew, the
+  fourth load). The slowest 10% of the arcs at TT (2,059 of 20,582, at
+  least 52.8 ps) reach up to 1.517 times their TT delay at SS and down to
+  0.701 times at FF.
+- Setup and hold are read from the flops' check tables at 40 ps data and
+  clock slew, where both corners need at least 10 ps. Setup grows up to
+  1.611 times at SS (291 tables). Hold needs at most 0.979 times its TT
+  value at FF (12 tables), so the hold check is not scaled down.
+
+=========  ===========  ==========  ============  ============
+Corner     Late delay   Early delay  Setup check   Hold check
+=========  ===========  ==========  ============  ============
+SS         1.68         0.90         1.62          1.00
+TT         1.10         0.90         1.00          1.00
+FF         1.10         0.63         1.00          1.00
+=========  ===========  ==========  ============  ============
+
+Sign-off times one corner a session and names it, so each session takes
+its own row. A session of the flow with both corners loaded takes the SS
+late and the FF early factors at once, which is pessimistic at both. The
+macro's output delay thus grows from 240 to 366 ps at SS and its setup
+check from 50 to 81 ps, while its output delay at FF falls from 196 to
+137 ps. Timing of macro paths remains an estimate, since the view is
+typical only.
+
+Floorplan, tree and hold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the floorplan, the macro places, the power grid, the pin
+places and the clock tree settings of the 900 MHz grade. Timing of the
+release 1.1 database at 1.0 GHz with the derates missed only at five
+macro inputs, by 36.4 ps at worst (run record Release 1.1 timed at
+1.0 GHz), which synthesis and repair against the grade's own targets
+close. Hold is repaired after detailed routing, in every mode at every
+corner, by the scripts of the release 1.1 hold ECO, which read the
+constraints after the extracted wires, with one corner loaded, and extract
+each written layout as sign-off does. The grade's flow ends there, with
+10 ps or more of hold slack at SS, TT and FF.
+
 Verification
 ------------
 
