@@ -1052,13 +1052,13 @@ the kit's LVT and SLVT Liberty (``make macro_derates``) and writes them into
   1.611 times at SS (291 tables). Hold needs at most 0.979 times its TT
   value at FF (12 tables), so the hold check is not scaled down.
 
-=========  ===========  ==========  ============  ============
-Corner     Late delay   Early delay  Setup check   Hold check
-=========  ===========  ==========  ============  ============
-SS         1.68         0.90         1.62          1.00
-TT         1.10         0.90         1.00          1.00
-FF         1.10         0.63         1.00          1.00
-=========  ===========  ==========  ============  ============
+=======  ==========  ===========  ===========  ==========
+Corner   Late delay  Early delay  Setup check  Hold check
+=======  ==========  ===========  ===========  ==========
+SS       1.68        0.90         1.62         1.00
+TT       1.10        0.90         1.00         1.00
+FF       1.10        0.63         1.00         1.00
+=======  ==========  ===========  ===========  ==========
 
 Sign-off times one corner a session and names it, so each session takes
 its own row. A session of the flow with both corners loaded takes the SS
