@@ -17,4 +17,4 @@ r12_hold_eco,6211594,signoff,24,32789,0.106,0,0.011,4152,0,6169.7,hold ECO: make
 r12_release_1_1,eb6d039,signoff,24,32789,0.106,0,0.011,4152,0,6169.7,release 1.1: make signoff --release from a clean checkout: SIGNOFF PASS on the ECO configuration, 31 checks with record; own checks pass; same DEF as 6211594
 r13_paths_at_1ghz,e6cce55,signoff slack,24,32798,-0.036,-0.114,0.011,4152,,6169.7,release 1.1 database timed by sign-off under the 1.0 GHz grade's constraints and register file derates: 5 macro inputs miss at SS (func); hold passes
 r14_grade_1000_stale,e6cce55,signoff,24,32831,0.096,0,0.011,,0,6151.4,1.0 GHz grade on a layout whose hold rounds took a stale database of an earlier route: 30 checks pass, record has no rows; not counted
-r14_grade_1000,c037619,signoff,24,32840,0.097,0,0.011,3439,0,6273.5,1.0 GHz grade first layout: 22 checks pass (bench and constraint audit left out); own checks and view checks pass; power 79.6 mW; ir 2.01% VDD 1.93% VSS
+r14_grade_1000,c037619,signoff,24,32831,0.097,0,0.011,3439,0,6273.5,1.0 GHz grade first layout: 22 checks pass (bench and constraint audit left out); own checks and view checks pass; power 79.6 mW; ir 2.01% VDD 1.93% VSS
