@@ -38,20 +38,22 @@ $(STAMP_DIR)/%.sha256: %
 	@sha256sum $< | cut -d' ' -f1 > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The grade's settings are plain assignments, so that a make of one grade
+# called from a make of the other takes nothing from its environment.
 include flow/config.mk
 MODE_SDC_STEM = constraints/uoq_
+FLOW_SDC      = constraints/uoq_flow.sdc
+FUNC_SDC      = constraints/uoq_func.sdc
 ifeq ($(GRADE),1000)
 include flow/grade_1000.mk
 endif
-export MODE_SDC_STEM
+export MODE_SDC_STEM FLOW_SDC FUNC_SDC
 
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 
 export NUM_CORES ?= 6
-export NETLIST   ?= $(SYNTH_NETLIST)
-export FLOW_SDC  ?= constraints/uoq_flow.sdc
-export FUNC_SDC  ?= constraints/uoq_func.sdc
+export NETLIST = $(SYNTH_NETLIST)
 export RTL_FILES
 
 SDC_FILES = $(FLOW_SDC) $(FUNC_SDC) $(sort $(wildcard constraints/*.tcl $(dir $(FUNC_SDC))*.tcl))
