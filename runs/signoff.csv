@@ -16,6 +16,23 @@ uoq,setup_slack_ns,0.105596
 uoq,synth_cells,32789
 uoq,timed_endpoints,80295
 uoq,wire_length_um,585130
+uoq-1000,bench_empty_queue_latency_cycles,5
+uoq-1000,bench_power_from_ns,574.5
+uoq-1000,bench_power_to_ns,1214.5
+uoq-1000,bench_uops_per_cycle,8
+uoq-1000,cell_area_um2,6273.51
+uoq-1000,core_area_um2,16799.2
+uoq-1000,die_area_um2,17090.3
+uoq-1000,excepted_endpoints,7100
+uoq-1000,exceptions,25
+uoq-1000,hold_slack_ns,0.011028
+uoq-1000,max_delays_ns,42
+uoq-1000,period_ns,1
+uoq-1000,power_mw,79.5613
+uoq-1000,setup_slack_ns,0.097417
+uoq-1000,synth_cells,32831
+uoq-1000,timed_endpoints,80261
+uoq-1000,wire_length_um,551976
 uoq-eco,bench_empty_queue_latency_cycles,5
 uoq-eco,bench_power_from_ns,634.4
 uoq-eco,bench_power_to_ns,1346.1
