@@ -24,7 +24,9 @@ Commit   Flags        Verdicts                                            Status
                       netlist, and ``rebuilt`` failed on its chain file
 dcb9287  --record     SIGNOFF PASS uoq-eco (30), SIGNOFF PASS uoq-1000     0       99 min
                       (30), own checks pass on both
-RELEASE_ROW
+e5f268d  --release    SIGNOFF PASS uoq-eco (31), SIGNOFF PASS uoq-1000     0       101 min
+                      (31), record 19 of 19 in each, own checks pass on
+                      both
 =======  ===========  ==================================================  ======  =======
 
 The first record run started the grade's make from the make of the 900 MHz
@@ -35,6 +37,20 @@ grade's chain file different from the committed one. The run was stopped,
 and commit dcb9287 sets the netlist and constraints of a grade by plain
 assignment. In the second run the grade's synthesis, placement and final
 layout equal those of the working build byte for byte.
+
+The release run of commit e5f268d, which adds only ``runs/signoff.csv``
+and documents to dcb9287, was made on a third clean checkout. Every final
+database, DEF and netlist of both grades equals that of the record run byte
+for byte, and ``record`` compared each grade's 19 main figures with
+``runs/signoff.csv`` and passed::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS uoq-eco: 31 passed; not applicable: antenna, levels, faults
+    PASS own checks: check-scan-shift check-reset-x check-mbist-gates check-slvt check-shift-ir
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS uoq-1000: 31 passed; not applicable: antenna, levels, faults
+    PASS own checks: check-scan-shift check-reset-x check-mbist-gates check-slvt check-shift-ir
+    make signoff 6059.49 s
 
 Not applicable in the record runs: antenna (the kit has no antenna rules),
 levels (no hardened block), faults (no project fault is listed) and record

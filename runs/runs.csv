@@ -20,3 +20,4 @@ r14_grade_1000_stale,e6cce55,signoff,24,32831,0.096,0,0.011,,0,6151.4,1.0 GHz gr
 r14_grade_1000,c037619,signoff,24,32831,0.097,0,0.011,3439,0,6273.5,1.0 GHz grade first layout: 22 checks pass (bench and constraint audit left out); own checks and view checks pass; power 79.6 mW; ir 2.01% VDD 1.93% VSS
 r15_record_first,234ffa9,signoff,24,,,,,,,,release 1.2 record run on a clean checkout: 1.0 and 1.1 rebuilt byte for byte; the 1.0 GHz grade was laid out from the 900 MHz netlist taken from the environment and rebuilt failed on its chain file; stopped
 r15_record,dcb9287,signoff,24,32831,0.097,0,0.011,3439,0,6273.5,release 1.2: make signoff --record from a clean checkout: SIGNOFF PASS on uoq-eco (30) and uoq-1000 (30); own checks pass on both; grade equal to the working build byte for byte
+r15_release_1_2,e5f268d,signoff,24,32831,0.097,0,0.011,3439,0,6273.5,release 1.2: make signoff --release from a clean checkout: SIGNOFF PASS on uoq-eco (31) and uoq-1000 (31) with record; own checks pass on both; same final databases as dcb9287
