@@ -100,3 +100,10 @@ min = 0.010
 figure = "die_area_um2"
 min = 17085.0
 max = 17095.0
+
+# FULL-DRAIN POWER WINDOW
+# Power and IR drop are judged over the workload's bank phase, in which the
+# queue drains at full rate through the banks. The bench prints its bounds.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
