@@ -1,4 +1,4 @@
-include = ["signoff/uoq_1000.limits.toml", "signoff/uoq_power_sources.toml", "signoff/uoq_common.toml"]
+include = ["signoff/uoq_1000.limits.toml", "signoff/uoq_power_sources.toml", "signoff/uoq_common.toml", "signoff/uoq_macro.toml"]
 name = "uoq-1000"
 design = "designs/uoq_1000.json"
 

@@ -5,11 +5,6 @@ synth = "$netlist"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# MACROS
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["model/fakeregfile_64x64.v"]
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
