@@ -309,12 +309,16 @@ small_picture: $(RESULTS_DIR)/$(PICTURE_STAGE).def
 	  openroad -no_init -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture_small.log
 
 # CONTINUOUS INTEGRATION
-# Sign-off's own groups, the layout through global placement and the chain
-# stitch with its rules, equivalence of that netlist, and the early sign-off
-# run on its DEF, for the 900 MHz grade and then for the 1.0 GHz grade.
+# Sign-off's own groups on the released RTL and on the clock-gating ECO's
+# patched RTL and model, then the layout through global placement and the
+# chain stitch with its rules, equivalence of that netlist, and the early
+# sign-off run on its DEF, for the 900 MHz grade and then for the 1.0 GHz
+# grade.
 .PHONY: ci
 ci:
 	signoff run signoff/uoq.toml --only lock,design,bench,mutants,coverage -j 12 --out build/signoff/ci
+	$(MAKE) cg_sources
+	signoff run signoff/uoq_cg.toml --only design,bench -j 12 --out build/signoff/ci-cg
 	$(MAKE) synth
 	$(MAKE) scan_stitch check_floorplan
 	$(MAKE) equiv-layout
@@ -325,24 +329,64 @@ ci:
 	signoff run signoff/uoq_1000.toml --early $(GRADE_DIR_1000)/pnr/5_scan_stitch.def -j 12 --out build/signoff/ci-1000-early
 
 # SIGN-OFF
-# Every result from the sources for both grades: synthesis, each layout
-# stage to GDS, the hold ECO on that database with its GDS and hand-off
-# views, then the sign-off run and the project's own checks on the ECO's
-# netlist. The 900 MHz grade is release 1.1, the hold ECO on the finished
-# 1.0 database, and the 1.0 GHz grade is compared with it. The grades build
-# and are judged side by side, each sign-off run with SIGNOFF_JOBS jobs.
-# Every part runs even when another fails, and the target fails if any did.
-# A run with --record writes runs/signoff.csv; a release run (--release)
-# compares with it and cannot write it. Release 1.0, the database before the
-# ECO, is judged by make signoff_1_0, and the grade alone by make
-# signoff_1000.
-SIGNOFF_JOBS ?= 7
+# Every result from the sources for both grades. Each grade's release is
+# built first: synthesis, each layout stage to GDS and the hold ECO on that
+# database (release 1.1 at 900 MHz, release 1.2's grade at 1.0 GHz). Release
+# 1.3 then adds the register-file clock gates to it as an ECO, with its GDS,
+# hand-off views and the patched RTL's synthesis. Each grade's ECO is judged
+# by a sign-off run, the project's own checks, the equivalence of its
+# netlist with the patched RTL and the check of its views, and the average
+# power over the whole workload of the released and the ECO's database is
+# measured and held to its bound. The grades build and are judged side by
+# side, each sign-off run with SIGNOFF_JOBS jobs. Every part runs even when
+# another fails, and the target fails if any did. A run with --record writes
+# runs/signoff.csv; a release run (--release) compares with it and cannot
+# write it. make signoff_1_2 judges release 1.2 as it was released, and make
+# signoff_1_0 release 1.0.
+SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIG_900  = signoff/uoq_eco.toml
-SIGNOFF_CONFIG_1000 = signoff/uoq_1000.toml
-SIGNOFF_OUT_900  = build/signoff/uoq-eco
-SIGNOFF_OUT_1000 = build/signoff/uoq-1000
-.PHONY: signoff signoff_1_0 signoff_1000 build_900 build_1000 judge_900 judge_1000
+SIGNOFF_CONFIG_900  = signoff/uoq_cg.toml
+SIGNOFF_CONFIG_1000 = signoff/uoq_cg_1000.toml
+SIGNOFF_OUT_900  = build/signoff/uoq-cg
+SIGNOFF_OUT_1000 = build/signoff/uoq-cg-1000
+RELEASED_CONFIG_900  = signoff/uoq_eco.toml
+RELEASED_CONFIG_1000 = signoff/uoq_1000.toml
+RELEASED_OUT_900  = build/signoff/uoq-eco
+RELEASED_OUT_1000 = build/signoff/uoq-1000
+
+# AVERAGE POWER
+# The average over the whole workload run is measured by sign-off's power
+# check alone, in a configuration of its own (see its file), on the released
+# and on the ECO's database of each grade. The ECO must save at least a fifth
+# of the released figure, which release 1.2 put at 72.16 mW (900 MHz) and
+# 79.56 mW (1.0 GHz).
+AVERAGE_RATIO = 0.80
+AVERAGE_BOUND_900  = 57.7
+AVERAGE_BOUND_1000 = 63.6
+AVERAGE_VARS_released-900  = design=design.json layout=build/eco/final netlist=build/synth/uoq.v \
+  sdc=constraints/uoq_func.sdc model=model/fakeregfile_64x64.v
+AVERAGE_VARS_cg-900        = design=designs/uoq_cg.json layout=build/cg/final netlist=build/cg/synth/uoq.v \
+  sdc=constraints/uoq_cg/uoq_func.sdc model=build/cg_src/model/fakeregfile_64x64.v
+AVERAGE_VARS_released-1000 = design=designs/uoq_1000.json layout=build/g1000/eco/final netlist=build/g1000/synth/uoq.v \
+  sdc=constraints/uoq_1000/uoq_func.sdc model=model/fakeregfile_64x64.v
+AVERAGE_VARS_cg-1000       = design=designs/uoq_cg_1000.json layout=build/g1000/cg/final netlist=build/g1000/cg/synth/uoq.v \
+  sdc=constraints/uoq_1000/uoq_func.sdc model=build/cg_src/model/fakeregfile_64x64.v
+AVERAGE_JOBS ?= 2
+
+.PHONY: average_power_900 average_power_1000
+average-%:
+	signoff run signoff/uoq_average_power.toml --only power -j $(AVERAGE_JOBS) --out build/signoff/average-$* \
+	  -D variant=$* $(addprefix -D ,$(AVERAGE_VARS_$*))
+
+average_power_900 average_power_1000: average_power_%:
+	@status=0; \
+	$(MAKE) -k -j 2 --no-print-directory average-released-$* average-cg-$* || status=1; \
+	python3 scripts/check_average_power.py --released build/signoff/average-released-$*/report.json \
+	  --eco build/signoff/average-cg-$*/report.json --ratio $(AVERAGE_RATIO) --bound $(AVERAGE_BOUND_$*) || status=1; \
+	exit $$status
+
+.PHONY: signoff signoff_1_2 signoff_1000 build_900 build_1000 release_900 release_1000 judge_900 judge_1000 \
+        judged_900 judged_1000 checked_900 checked_1000 released_900 released_1000
 signoff:
 	@status=0; \
 	$(MAKE) -k -j 2 --no-print-directory build_900 build_1000 || status=1; \
@@ -350,25 +394,66 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "FAIL make signoff: see the sign-off reports and the own checks above"; fi; \
 	exit $$status
 
-signoff_1000:
-	$(MAKE) --no-print-directory build_900
-	$(MAKE) --no-print-directory build_1000
-	$(MAKE) --no-print-directory judge_1000
-
-build_900 build_1000: build_%:
+# Each grade's release, then its clock-gating ECO.
+release_900 release_1000: release_%:
 	$(MAKE) GRADE=$* synth
 	$(MAKE) GRADE=$* route
 	$(MAKE) GRADE=$* hold_eco hold_eco_gds
+
+build_900 build_1000: build_%: release_%
+	$(MAKE) GRADE=$* cg_sources
+	$(MAKE) GRADE=$* cg_synth
+	$(MAKE) GRADE=$* cg_layout
+	$(MAKE) GRADE=$* cg_views
+
+# The sign-off run beside the other checks, which follow one another.
+judge_900 judge_1000: judge_%:
+	@status=0; \
+	$(MAKE) -k -j 2 --no-print-directory judged_$* checked_$* || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL grade $*: see the sign-off report and the checks above"; fi; \
+	exit $$status
+
+judged_900 judged_1000: judged_%:
+	signoff run $(SIGNOFF_CONFIG_$*) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_$*)
+
+checked_900 checked_1000: checked_%:
+	@failed=""; \
+	$(MAKE) --no-print-directory GRADE=$* own-checks CHECK_NETLIST=$(GRADE_DIR_$*)/cg/final.v \
+	  CHECK_CHAINS=$(GRADE_DIR_$*)/cg/chains.txt CHECK_MODEL=$(CG_MODEL) CHECK_RTL="$(CG_RTL_FILES)" \
+	  || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory GRADE=$* cg_equiv || failed="$$failed equivalence"; \
+	$(MAKE) --no-print-directory GRADE=$* check-views VIEW_FROM=$(GRADE_DIR_$*)/cg MODE_SDC_STEM=$(CG_SDC_STEM_$*) \
+	  || failed="$$failed views"; \
+	$(MAKE) --no-print-directory average_power_$* || failed="$$failed average-power"; \
+	if [ -n "$$failed" ]; then echo "FAIL grade $* checks:$$failed"; exit 1; fi; \
+	echo "PASS grade $* checks: own checks, equivalence with the patched RTL, views, average power"
+
+# RELEASE 1.2
+# Release 1.1 at 900 MHz and the 1.0 GHz grade, built and judged as they were
+# released, each with its views and the own checks on its netlist.
+signoff_1_2:
+	@status=0; \
+	$(MAKE) -k -j 2 --no-print-directory released_900 released_1000 || status=1; \
+	$(MAKE) -k -j 2 --no-print-directory judge_released_900 judge_released_1000 || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL make signoff_1_2: see the sign-off reports and the own checks above"; fi; \
+	exit $$status
+
+signoff_1000:
+	$(MAKE) --no-print-directory released_900
+	$(MAKE) --no-print-directory released_1000
+	$(MAKE) --no-print-directory judge_released_1000
+
+released_900 released_1000: released_%: release_%
 	$(MAKE) GRADE=$* grade_views
 
 # The grade's own folders come from GRADE, given on the command line.
-.PHONY: grade_views
+.PHONY: grade_views judge_released_900 judge_released_1000
 grade_views: $(ECO_DIR)/chains.txt $(ECO_DIR)/power_sources.toml
 	$(MAKE) views VIEW_FROM=$(ECO_DIR)
 
-judge_900 judge_1000: judge_%:
+judge_released_900 judge_released_1000: judge_released_%:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG_$*) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_$*) || status=1; \
+	signoff run $(RELEASED_CONFIG_$*) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(RELEASED_OUT_$*) || status=1; \
 	$(MAKE) --no-print-directory GRADE=$* own-checks \
 	  CHECK_NETLIST=$(GRADE_DIR_$*)/eco/final.v CHECK_CHAINS=$(GRADE_DIR_$*)/eco/chains.txt || status=1; \
 	if [ $$status -ne 0 ]; then echo "FAIL grade $*: see the sign-off report and the own checks above"; fi; \
@@ -435,10 +520,13 @@ $(ECO_DIR)/chains.txt $(ECO_DIR)/power_sources.toml: $(ECO_DIR)/%: $(call stamp,
 # PROJECT CHECKS
 # The checks that sign-off does not make. They run on CHECK_NETLIST, the
 # routed netlist unless another is named, with its chain file, and the shift
-# IR drop on the database and SPEF beside it.
+# IR drop on the database and SPEF beside it. CHECK_RTL and CHECK_MODEL name
+# the RTL and the register-file model, such as the clock-gating ECO's.
 include tools/checks.mk
 CHECK_NETLIST ?= $(RESULTS_DIR)/final.v
 CHECK_CHAINS ?= $(RESULTS_DIR)/chains.txt
+CHECK_MODEL ?= model/fakeregfile_64x64.v
+CHECK_RTL ?= $(RTL_FILES)
 CELL_MODELS = $(OWN_DIR)/cell_models.v
 OWN_CHECKS = check-scan-shift check-reset-x check-mbist-gates check-slvt check-shift-ir
 
@@ -450,13 +538,13 @@ $(CELL_MODELS): scripts/cell_models.py
 
 # The shift bench also leaves the activity of its last cycles for the power.
 check-scan-shift: $(CELL_MODELS)
-	python3 scripts/check_scan_shift.py --simulator "$(CHECK_SIM)" --cells $(CELL_MODELS) \
+	python3 scripts/check_scan_shift.py --simulator "$(CHECK_SIM)" --cells $(CELL_MODELS) --macro $(CHECK_MODEL) \
 	  --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --log $(OWN_DIR)/scan_shift.log --vcd $(OWN_DIR)/shift.vcd
 
 check-reset-x: $(CELL_MODELS)
-	python3 scripts/check_reset_x.py --simulator "$(CHECK_SIM)" --cells $(CELL_MODELS) \
-	  --log $(OWN_DIR)/reset_x_rtl.log $(RTL_FILES)
-	python3 scripts/check_reset_x.py --simulator "$(CHECK_SIM)" --cells $(CELL_MODELS) \
+	python3 scripts/check_reset_x.py --simulator "$(CHECK_SIM)" --cells $(CELL_MODELS) --macro $(CHECK_MODEL) \
+	  --log $(OWN_DIR)/reset_x_rtl.log $(CHECK_RTL)
+	python3 scripts/check_reset_x.py --simulator "$(CHECK_SIM)" --cells $(CELL_MODELS) --macro $(CHECK_MODEL) \
 	  --log $(OWN_DIR)/reset_x_netlist.log $(CHECK_NETLIST)
 
 # The BIST pattern is written here and played as it is by the clean run.
@@ -467,7 +555,7 @@ $(MBIST_PATTERN): scripts/bist_pattern.py
 	python3 scripts/bist_pattern.py $@
 
 check-mbist-gates: $(CELL_MODELS) $(MBIST_PATTERN)
-	python3 scripts/check_mbist.py --simulator "$(CHECK_SIM)" --cells $(CELL_MODELS) \
+	python3 scripts/check_mbist.py --simulator "$(CHECK_SIM)" --cells $(CELL_MODELS) --macro $(CHECK_MODEL) \
 	  --pattern $(MBIST_PATTERN) --log-prefix $(OWN_DIR)/mbist $(CHECK_NETLIST)
 
 check-slvt:
@@ -523,6 +611,8 @@ own-cases: $(CELL_MODELS) $(MBIST_PATTERN)
 	grep -q '^PASS check_shift_ir: VSS 3.000% ' $(OWN_DIR)/case.log
 	$(call expect_failure,python3 scripts/check_shift_ir.py --power tests/cases/shift_ir_power.txt \
 	  --log tests/cases/shift_ir.log tests/cases/shift_ir_VDD.voltage.csv,IR drop without the VSS voltages,no voltage file of VSS)
+	$(call expect_failure,python3 scripts/check_average_power.py --released tests/cases/average_power_released.json \
+	  --eco tests/cases/average_power_eco.json --ratio 0.80 --bound 57.7,average power 19.5% below the released,FAIL check_average_power: uoq-average-cg-900 58.10 mW)
 	@echo "PASS own-cases: every check failed on its bad input"
 
 # MUTANT PROOFS
@@ -552,3 +642,110 @@ export IR_STAGE IR_POWER_FILE IR_SPICE
 ir_estimate:
 	@mkdir -p $(REPORTS_DIR)
 	$(PNR) -exit flow/ir_estimate.tcl 2>&1 | tee $(LOG_DIR)/ir_estimate_$(IR_STAGE).log
+
+# CLOCK-GATING ECO
+# Release 1.3 gates each macro's wclk and rclk on the finished database of
+# the grade's release: release 1.1 at 900 MHz and release 1.2's grade at
+# 1.0 GHz. The RTL and model patches are applied to copies, the patched RTL
+# is synthesized for equivalence, and the layout stages follow the hold ECO
+# in CG_DIR.
+-include eco/clock_gating.mk
+include eco/gates.mk
+CG_DIR = $(GRADE_DIR)/cg
+CG_START = $(ECO_DIR)/final
+CG_SDC_STEM_900  = constraints/uoq_cg/uoq_
+CG_SDC_STEM_1000 = constraints/uoq_1000/uoq_
+CG_SDC_STEM = $(CG_SDC_STEM_$(GRADE))
+cg_env = REPORTS_DIR=$(CG_DIR)/reports ECO_DIR=$(CG_DIR) MODE_SDC_STEM=$(CG_SDC_STEM)
+cg_stage = @mkdir -p $(CG_DIR)/reports $(CG_DIR)/logs; \
+	$(cg_env) CG_FROM=$(2) CG_TO=$(CG_DIR)/$(1) /usr/bin/time -f "$(1) %e s %M kB" -o $(CG_DIR)/logs/$(1).time \
+	$(PNR) -exit eco/$(3).tcl 2>&1 | tee $(CG_DIR)/logs/$(1).log
+
+.PHONY: cg_gates cg_route
+cg_gates: $(CG_DIR)/gates.odb
+cg_route: $(CG_DIR)/routed.odb
+
+$(CG_DIR)/gates.odb: $(call stamp,eco/clock_gates.tcl eco/gates.mk $(CG_START).odb) $(call stamp,$(ROUTE_FILES))
+	$(call cg_stage,gates,$(CG_START),clock_gates)
+
+$(CG_DIR)/gates.def $(CG_DIR)/gates.nets: $(CG_DIR)/gates.odb ;
+
+$(CG_DIR)/routed.odb: $(call stamp,eco/clock_gates_route.tcl $(CG_DIR)/gates.odb $(CG_DIR)/gates.nets) $(call stamp,$(ROUTE_FILES))
+	$(call cg_stage,routed,$(CG_DIR)/gates,clock_gates_route)
+
+$(CG_DIR)/routed.def: $(CG_DIR)/routed.odb ;
+
+# Hold is repaired and setup timed in every mode at every corner, as in the
+# hold ECO, under the grade's constraints of the ECO.
+.PHONY: cg_hold cg_finish cg_gds cg_views cg_synth cg_equiv cg_layout
+cg_hold: $(CG_DIR)/hold.odb
+cg_finish: $(CG_DIR)/final.odb $(CG_DIR)/final.spef
+cg_gds: $(CG_DIR)/final.gds
+
+$(CG_DIR)/hold.odb: $(call stamp,$(CG_DIR)/routed.odb $(CG_DIR)/routed.def) $(call stamp,$(ECO_SCRIPTS)) \
+                    $(call stamp,$(wildcard $(CG_SDC_STEM)*.sdc) $(SDC_TCL)) $(call stamp,$(ROUTE_FILES))
+	@mkdir -p $(CG_DIR)/reports
+	$(cg_env) python3 eco/hold_rounds.py --start $(CG_DIR)/routed --dir $(CG_DIR) \
+	  --corners "$(ECO_CORNERS)" --modes "$(ECO_MODES)" --rounds $(ECO_ROUNDS) --target $(ECO_HOLD_MARGIN) \
+	  --timer "$(PNR) -exit" --extractor "$(ECO_EXTRACTOR)" 2>&1 | tee $(CG_DIR)/hold_rounds.log
+
+$(CG_DIR)/hold.def $(CG_DIR)/hold.spef: $(CG_DIR)/hold.odb ;
+
+$(CG_DIR)/final.odb: $(call stamp,eco/finish.tcl $(CG_DIR)/hold.odb) $(call stamp,$(ROUTE_FILES))
+	$(cg_env) $(PNR) -exit eco/finish.tcl 2>&1 | tee $(CG_DIR)/logs/finish.log
+
+$(CG_DIR)/final.def $(CG_DIR)/final.v: $(CG_DIR)/final.odb ;
+
+$(CG_DIR)/final.spef: $(call stamp,eco/extract.tcl $(CG_DIR)/final.def)
+	ECO_FROM=$(CG_DIR)/final ECO_TO=$(CG_DIR)/final $(ECO_EXTRACTOR) eco/extract.tcl > $(CG_DIR)/logs/final_extract.log 2>&1 \
+	  || { tail -5 $(CG_DIR)/logs/final_extract.log; exit 1; }
+
+$(CG_DIR)/final.gds: $(call stamp,flow/gds_merge.py $(CG_DIR)/final.def)
+	$(PYTHON) flow/gds_merge.py $(CG_DIR)/final.def $@ 2>&1 | tee $(CG_DIR)/logs/gds_merge.log
+
+# The chains and supply points are those of the release, since the gates
+# are no scan cells and the straps stay.
+$(CG_DIR)/chains.txt $(CG_DIR)/power_sources.toml: $(CG_DIR)/%: $(call stamp,$(ECO_DIR)/%)
+	@mkdir -p $(@D)
+	cp $(ECO_DIR)/$* $@
+
+cg_views: $(CG_DIR)/chains.txt $(CG_DIR)/power_sources.toml
+	$(MAKE) views VIEW_FROM=$(CG_DIR) MODE_SDC_STEM=$(CG_SDC_STEM)
+
+# The patched RTL is synthesized as the grade's netlist was, for the
+# equivalence of the ECO's netlist and for sign-off's.
+cg_synth: cg_sources
+	$(MAKE) synth SYNTH_DIR=$(CG_DIR)/synth RTL_FILES="$(CG_RTL_FILES)"
+
+cg_equiv: cg_synth $(CG_DIR)/final.v
+	$(MAKE) equiv-layout SYNTH_DIR=$(CG_DIR)/synth RTL_FILES="$(CG_RTL_FILES)" LAYOUT_NETLIST=$(CG_DIR)/final.v \
+	  EQUIV_DIR=$(EQUIV_DIR)/cg
+
+cg_layout: cg_gates cg_route cg_hold cg_finish cg_gds
+
+# The macro clock pins' arrival and slew, and the worst paths into and out
+# of the macros and into the gates' enables, at each corner in each mode, in
+# the timer that sign-off uses, one corner a session. GATE_LAYOUT names the
+# layout without extension, such as the released database before the ECO.
+GATE_LAYOUT ?= $(CG_DIR)/final
+GATE_SDC_STEM ?= $(CG_SDC_STEM)
+GATE_MODES ?= func shift capture mbist tap
+GATE_REPORT ?= $(CG_DIR)/reports/clock_gate_timing.txt
+export GATE_PATH_TO
+.PHONY: clock_gate_timing
+clock_gate_timing:
+	@mkdir -p $(dir $(GATE_REPORT)) $(dir $(GATE_REPORT))gate_timing
+	for mode in $(GATE_MODES); do for corner in SS TT FF; do echo $$mode $$corner; done; done | \
+	  xargs -P 3 -n 2 sh -c 'GATE_CORNER=$$1 GATE_MODE=$$0 GATE_LAYOUT=$(GATE_LAYOUT) GATE_SDC=$(GATE_SDC_STEM)$$0.sdc \
+	    openroad -no_init -exit scripts/clock_gate_timing.tcl > $(dir $(GATE_REPORT))gate_timing/$$0_$$1.log 2>&1 \
+	    || { tail -5 $(dir $(GATE_REPORT))gate_timing/$$0_$$1.log; exit 1; }'
+	cat $(foreach mode,$(GATE_MODES),$(foreach corner,SS TT FF,$(dir $(GATE_REPORT))gate_timing/$(mode)_$(corner).log)) \
+	  | grep '^GATES' > $(GATE_REPORT)
+	cat $(GATE_REPORT)
+
+# The wires of any routed DEF, extracted as sign-off extracts them, such as
+# make extract_layout EXTRACT_LAYOUT=build/cg/routed
+.PHONY: extract_layout
+extract_layout:
+	ECO_FROM=$(EXTRACT_LAYOUT) ECO_TO=$(EXTRACT_LAYOUT) $(ECO_EXTRACTOR) eco/extract.tcl > $(EXTRACT_LAYOUT)_extract.log 2>&1 \
+	  || { tail -5 $(EXTRACT_LAYOUT)_extract.log; exit 1; }
