@@ -421,9 +421,8 @@ checked_900 checked_1000: checked_%:
 	$(MAKE) --no-print-directory GRADE=$* own-checks CHECK_NETLIST=$(GRADE_DIR_$*)/cg/final.v \
 	  CHECK_CHAINS=$(GRADE_DIR_$*)/cg/chains.txt CHECK_MODEL=$(CG_MODEL) CHECK_RTL="$(CG_RTL_FILES)" \
 	  || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory GRADE=$* cg_equiv || failed="$$failed equivalence"; \
-	$(MAKE) --no-print-directory GRADE=$* check-views VIEW_FROM=$(GRADE_DIR_$*)/cg MODE_SDC_STEM=$(CG_SDC_STEM_$*) \
-	  || failed="$$failed views"; \
+	$(MAKE) --no-print-directory GRADE=$* $(call cg_kept,$*) cg_equiv || failed="$$failed equivalence"; \
+	$(MAKE) --no-print-directory GRADE=$* $(call cg_kept,$*) cg_check_views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory average_power_$* || failed="$$failed average-power"; \
 	if [ -n "$$failed" ]; then echo "FAIL grade $* checks:$$failed"; exit 1; fi; \
 	echo "PASS grade $* checks: own checks, equivalence with the patched RTL, views, average power"
@@ -677,7 +676,7 @@ $(CG_DIR)/routed.def: $(CG_DIR)/routed.odb ;
 
 # Hold is repaired and setup timed in every mode at every corner, as in the
 # hold ECO, under the grade's constraints of the ECO.
-.PHONY: cg_hold cg_finish cg_gds cg_views cg_synth cg_equiv cg_layout
+.PHONY: cg_hold cg_finish cg_gds cg_views cg_check_views cg_synth cg_equiv cg_layout
 cg_hold: $(CG_DIR)/hold.odb
 cg_finish: $(CG_DIR)/final.odb $(CG_DIR)/final.spef
 cg_gds: $(CG_DIR)/final.gds
@@ -709,16 +708,27 @@ $(CG_DIR)/chains.txt $(CG_DIR)/power_sources.toml: $(CG_DIR)/%: $(call stamp,$(E
 	@mkdir -p $(@D)
 	cp $(ECO_DIR)/$* $@
 
-cg_views: $(CG_DIR)/chains.txt $(CG_DIR)/power_sources.toml
-	$(MAKE) views VIEW_FROM=$(CG_DIR) MODE_SDC_STEM=$(CG_SDC_STEM)
+# A make called with the ECO's constraints or netlist must not reach back
+# into the release's stages, which would rebuild them with those, so it
+# takes the ECO's finished files as they are (-o). The make that calls it
+# brings them up to date first.
+CG_FINAL = $(addprefix $(CG_DIR)/,final.odb final.def final.v final.gds final.spef chains.txt power_sources.toml)
+cg_keep = $(addprefix -o ,$(CG_FINAL))
+cg_kept = $(addprefix -o $(GRADE_DIR_$(1))/cg/,final.odb final.def final.v final.gds final.spef chains.txt power_sources.toml)
+
+cg_views: $(CG_FINAL)
+	$(MAKE) $(cg_keep) views VIEW_FROM=$(CG_DIR) MODE_SDC_STEM=$(CG_SDC_STEM)
+
+cg_check_views: $(CG_FINAL)
+	$(MAKE) $(cg_keep) check-views VIEW_FROM=$(CG_DIR) MODE_SDC_STEM=$(CG_SDC_STEM)
 
 # The patched RTL is synthesized as the grade's netlist was, for the
 # equivalence of the ECO's netlist and for sign-off's.
 cg_synth: cg_sources
 	$(MAKE) synth SYNTH_DIR=$(CG_DIR)/synth RTL_FILES="$(CG_RTL_FILES)"
 
-cg_equiv: cg_synth $(CG_DIR)/final.v
-	$(MAKE) equiv-layout SYNTH_DIR=$(CG_DIR)/synth RTL_FILES="$(CG_RTL_FILES)" LAYOUT_NETLIST=$(CG_DIR)/final.v \
+cg_equiv: cg_synth $(CG_FINAL)
+	$(MAKE) $(cg_keep) equiv-layout SYNTH_DIR=$(CG_DIR)/synth RTL_FILES="$(CG_RTL_FILES)" LAYOUT_NETLIST=$(CG_DIR)/final.v \
 	  EQUIV_DIR=$(EQUIV_DIR)/cg
 
 cg_layout: cg_gates cg_route cg_hold cg_finish cg_gds

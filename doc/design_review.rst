@@ -325,3 +325,57 @@ fault that the reading found, with the fix that the grade was built with.
      - An open grade is released from a ``--record`` run, and the README
        says that the grade is not signed off.
      - the release 1.2 run record
+
+Review of release 1.3
+---------------------
+
+The plan of release 1.3, the full-drain power window and the register-file
+clock gates, was read before the ECO was built, against the requirements,
+the Design plan and the released design's files and figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 32 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - **Project gate on a macro clock pin.** ``uoq_clock_gate`` maps to
+       ICGx1. Into a macro clock pin (25 fF) it gives about 202 ps of slew
+       at TT and 154 ps of delay at SS, against sign-off's 60 ps clock-pin
+       slew limit, so all eighteen pins would fail. Launch from the macro
+       outputs would move about 150 ps later at SS, and capture at the
+       macro inputs about 71 ps later at FF.
+     - serious
+     - The ECO places ICGx5 in place of the RTL's ICGx1 (the same
+       function), behind each macro's own clock buffer. The pins arrive
+       29 ps later at SS and 15 ps later at FF, which the macro outputs'
+       setup and the macro inputs' hold margins take, and the hold rounds
+       pad the few inputs that fall under 10 ps.
+     - the ECO configurations' clocks, slack and electrical checks at SS,
+       TT and FF in both grades; the clock-gate timing table of the run
+       record Release 1.3 clock gates
+   * - **Model windows on a gated clock.** The register-file model opens
+       its hold-off window on the first ``wclk`` edge after its start.
+       With ``wclk`` gated off through a core reset, the ``reset_apb`` run
+       with ``hold_by=core_reset`` opens the window at the first write
+       after the reset, counts it and fails.
+     - serious
+     - The ECO's model patch opens and closes the windows by time and
+       counts enables only on the edges that occur. The ECO's
+       configurations use the patched model.
+     - the locked bench's twelve runs on the patched RTL and model, and
+       gate-level simulation on each ECO netlist
+   * - **Average power cannot be judged in the ECO's configuration.** The
+       configuration must include the locked limits, whose power window
+       is the bank phase, and an included key cannot be overridden. Its
+       power figure is full-drain power, which cannot fall, so a goal of
+       57.7 mW would fail by about 14 mW.
+     - medium
+     - Average power over the whole run is measured by sign-off's power
+       check alone in its own configuration, on the released and on the
+       ECO's databases inside ``make signoff``, and an own check holds it
+       to the bound. The ECO's configuration bounds full-drain power to
+       1.02 times the released figure.
+     - ``make signoff`` of release 1.3, both power figures of both grades

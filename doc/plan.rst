@@ -1082,6 +1082,108 @@ constraints after the extracted wires, with one corner loaded, and extract
 each written layout as sign-off does. The grade's flow ends there, with
 10 ps or more of hold slack at SS, TT and FF.
 
+Register-file clock gates
+-------------------------
+
+Each register file draws 1.345 pJ on every rising edge of ``wclk`` and of
+``rclk``, and its Liberty view puts no enable condition on that energy.
+Both pins took the free-running ``clk``, so the eighteen pins drew
+18 x 1.345 pJ x 0.9 GHz = 21.8 mW at 900 MHz (24.2 mW at 1.0 GHz) whether
+a bank was read, written or idle. In the bypass phase of the workload no
+bank is read or written, and over the whole run the port enables are high
+about 53% of the time. Release 1.3 gates the two clocks of every bank by
+their port enables, as an ECO on each grade's released database.
+
+Gates and enables
+~~~~~~~~~~~~~~~~~
+
+In each bank wrapper, ``wclk`` comes from a ``uoq_clock_gate``
+(``u_write_gate``) enabled by exactly the enable that reaches ``wen_in``,
+mission or BIST and held off in shift and core reset as before, and
+``rclk`` from a second gate (``u_read_gate``) enabled by the enable of
+``ren_in``. The test enable is ``scan_en``, as for every gate, so the
+macros are clocked in shift while their enables are held off. The macro
+misses only edges on which it would do nothing, since its model and its
+Liberty view keep the read data over an edge with ``ren_in`` low. Nothing
+changes at the ports or in any register.
+
+The frozen RTL and model stay as they are. The change is a pair of patches
+(``eco/clock_gating_rtl.patch``, ``eco/clock_gating_model.patch``) that
+``make cg_sources`` applies to copies in ``build/cg_src``. The model patch
+opens and closes the model's hold-off, write and known-read windows at
+their times, and counts enables only on the edges that occur. With the
+old model, the ``reset_apb`` run with ``hold_by=core_reset`` opened its
+hold window at the first write after the core reset, since ``wclk`` had
+no edge before it, and failed.
+
+Layout
+~~~~~~
+
+The ECO starts from the finished database of the grade's release, release
+1.1 at 900 MHz and the grade of release 1.2 at 1.0 GHz, and runs in
+``build/cg`` and ``build/g1000/cg`` in scripted stages with a database
+after each (``make cg_layout``):
+
+- ``eco/clock_gates.tcl`` adds the eighteen gates behind each macro's own
+  clock buffer, joins their enables to the nets at the macro's enable pins
+  and their test enables to the nearest net of the scan-enable tree, and
+  legalizes them into free sites of the pin channel with every other cell
+  locked.
+- ``eco/clock_gates_route.tcl`` routes the changed nets again, globally
+  and in detail, and keeps every other wire.
+- The hold rounds of the release 1.1 ECO repair hold and time setup in
+  every mode at SS, TT and FF, under the ECO's constraints.
+- Fill, extraction, GDS and the hand-off views follow as in the hold ECO.
+
+The placement, pins, pin order, outline and the M8, V8 and M9 layers are
+compared with the released DEF by the ``[frozen]`` table of each ECO
+configuration.
+
+Gate size and clock tap
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro clock pin loads 25 fF. The project's gate maps to ICGx1, which
+gives about 200 ps of slew into that load at TT against sign-off's 60 ps
+limit on clock pins, so the ECO places ICGx5, the same function sized for
+the load. It gives 53 ps of slew at SS, 35 ps at TT and 26 ps at FF at the
+pin.
+
+The gates hang behind the macro's clock buffer, which now drives two gate
+inputs in place of both pins. The pins are clocked 29 ps later at SS and
+15 ps later at FF, which the macro paths take:
+
+- Launch from the macro outputs loses the 29 ps at SS. At 900 MHz, timed
+  with the 1.0 GHz grade's kit-spread derates of the register file
+  (``constraints/uoq_cg``), the worst macro output keeps 108 ps.
+- Capture at the macro inputs gains the 29 ps of setup at SS and loses the
+  15 ps of hold at FF. The worst input keeps 14.8 ps at 900 MHz, and at
+  1.0 GHz seven inputs fall under 10 ps, where the hold rounds pad them in
+  the pin channel.
+
+In the buffer's place, on its feed net, the gates clocked the pins only
+15 ps later at SS, but loaded a net that also clocks registers, left
+5.3 ps of hold at FF there, and took nine cells of the release out.
+
+The gate's clock-gating check sees the enable at the macro pin, behind
+its hold buffers, and the gate's clock about 30 ps ahead of the pin.
+Taken ahead of the hold buffers, the read enable of the 1.0 GHz grade
+loaded an AO32x1 with nine gates across the banks and lost 100 ps of
+setup at ``ren_in``.
+
+Power
+~~~~~
+
+Full-drain power cannot fall, because every bank is read and written in
+every cycle of the bank phase. It may rise by the gates' own power, and
+each ECO configuration bounds it to 1.02 times the released grade's
+full-drain figure (74.93 mW at 900 MHz, 82.49 mW at 1.0 GHz). Average power
+over the whole workload run falls by the idle share of the macro clocks.
+Sign-off's power check measures it alone, in a configuration that cannot
+include the locked window, on the released and on the ECO's databases
+inside ``make signoff``, and ``scripts/check_average_power.py`` holds the
+ECO to 0.80 times the released figure (57.7 mW at 900 MHz, 63.6 mW at
+1.0 GHz).
+
 Verification
 ------------
 
