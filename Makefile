@@ -310,23 +310,31 @@ small_picture: $(RESULTS_DIR)/$(PICTURE_STAGE).def
 
 # CONTINUOUS INTEGRATION
 # Sign-off's own groups on the released RTL and on the clock-gating ECO's
-# patched RTL and model, then the layout through global placement and the
-# chain stitch with its rules, equivalence of that netlist, and the early
-# sign-off run on its DEF, for the 900 MHz grade and then for the 1.0 GHz
-# grade.
-.PHONY: ci
+# patched RTL and model; beside them, for each grade, synthesis, the layout
+# through global placement and the chain stitch with its rules, equivalence
+# of that netlist, and the early sign-off run on its DEF. The three parts
+# share no file and run side by side; each runs to its end even when another
+# fails, and the target fails if any did.
+.PHONY: ci ci_sources ci_layout_900 ci_layout_1000
 ci:
-	signoff run signoff/uoq.toml --only lock,design,bench,mutants,coverage -j 12 --out build/signoff/ci
+	$(MAKE) -k -j 3 --no-print-directory ci_sources ci_layout_900 ci_layout_1000
+
+ci_sources:
+	signoff run signoff/uoq.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 	$(MAKE) cg_sources
-	signoff run signoff/uoq_cg.toml --only design,bench -j 12 --out build/signoff/ci-cg
+	signoff run signoff/uoq_cg.toml --only design,bench -j 8 --out build/signoff/ci-cg
+
+ci_layout_900:
 	$(MAKE) synth
 	$(MAKE) scan_stitch check_floorplan
 	$(MAKE) equiv-layout
-	signoff run signoff/uoq.toml --early $(RESULTS_DIR)/5_scan_stitch.def -j 12 --out build/signoff/ci-early
+	signoff run signoff/uoq.toml --early $(RESULTS_DIR)/5_scan_stitch.def -j 2 --out build/signoff/ci-early
+
+ci_layout_1000:
 	$(MAKE) GRADE=1000 synth
 	$(MAKE) GRADE=1000 scan_stitch check_floorplan
 	$(MAKE) GRADE=1000 equiv-layout
-	signoff run signoff/uoq_1000.toml --early $(GRADE_DIR_1000)/pnr/5_scan_stitch.def -j 12 --out build/signoff/ci-1000-early
+	signoff run signoff/uoq_1000.toml --early $(GRADE_DIR_1000)/pnr/5_scan_stitch.def -j 2 --out build/signoff/ci-1000-early
 
 # SIGN-OFF
 # Every result from the sources for both grades. Each grade's release is
