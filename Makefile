@@ -346,7 +346,8 @@ ci_layout_1000:
 # netlist with the patched RTL and the check of its views, and the average
 # power over the whole workload of the released and the ECO's database is
 # measured and held to its bound. The grades build and are judged side by
-# side, each sign-off run with SIGNOFF_JOBS jobs. Every part runs even when
+# side, each sign-off run with SIGNOFF_JOBS jobs, from one copy of the
+# patched sources made first. Every part runs even when
 # another fails, and the target fails if any did. A run with --record writes
 # runs/signoff.csv; a release run (--release) compares with it and cannot
 # write it. make signoff_1_2 judges release 1.2 as it was released, and make
@@ -397,6 +398,7 @@ average_power_900 average_power_1000: average_power_%:
         judged_900 judged_1000 checked_900 checked_1000 released_900 released_1000
 signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory cg_sources || status=1; \
 	$(MAKE) -k -j 2 --no-print-directory build_900 build_1000 || status=1; \
 	$(MAKE) -k -j 2 --no-print-directory judge_900 judge_1000 || status=1; \
 	if [ $$status -ne 0 ]; then echo "FAIL make signoff: see the sign-off reports and the own checks above"; fi; \

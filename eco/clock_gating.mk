@@ -9,6 +9,16 @@ CG_RTL_SOURCES = $(sort $(wildcard rtl/*.v))
 CG_RTL_FILES = $(patsubst rtl/%,$(CG_SRC_DIR)/rtl/%,$(CG_RTL_SOURCES))
 CG_MODEL = $(CG_SRC_DIR)/model/fakeregfile_64x64.v
 
+# Both grades use the one copy, so its stamps are kept beside it and not in
+# a grade's own stamps: a grade's first make would otherwise find no stamps
+# of its own and copy the sources again while the other grade reads them.
+CG_STAMP_DIR = $(CG_SRC_DIR)/stamps
+cg_stamp = $(patsubst %,$(CG_STAMP_DIR)/%.sha256,$(1))
+$(CG_STAMP_DIR)/%.sha256: %
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d' ' -f1 > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Applies patch $(2) from the root of copy $(1), and keeps the log beside it.
 apply_patch = patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1) < $(2) > $(1).log 2>&1 \
 	  || { cat $(1).log; echo "FAIL cg_sources: $(2) does not apply"; exit 1; }; \
@@ -25,7 +35,7 @@ $(CG_SRC_DIR)/rtl_files: FORCE
 	@mkdir -p $(@D)
 	@echo $(CG_RTL_SOURCES) | cmp -s - $@ || echo $(CG_RTL_SOURCES) > $@
 
-$(CG_SRC_DIR)/rtl/applied: $(call stamp,$(CG_RTL_SOURCES) $(CG_RTL_PATCH) $(CG_SRC_DIR)/rtl_files)
+$(CG_SRC_DIR)/rtl/applied: $(call cg_stamp,$(CG_RTL_SOURCES) $(CG_RTL_PATCH) $(CG_SRC_DIR)/rtl_files)
 	rm -rf $(CG_SRC_DIR)/rtl $(CG_SRC_DIR)/rtl_work
 	mkdir -p $(CG_SRC_DIR)/rtl_work/rtl
 	cp $(CG_RTL_SOURCES) $(CG_SRC_DIR)/rtl_work/rtl/
@@ -34,7 +44,7 @@ $(CG_SRC_DIR)/rtl/applied: $(call stamp,$(CG_RTL_SOURCES) $(CG_RTL_PATCH) $(CG_S
 	rm -rf $(CG_SRC_DIR)/rtl_work
 	touch $@
 
-$(CG_SRC_DIR)/model/applied: $(call stamp,model/fakeregfile_64x64.v $(CG_MODEL_PATCH))
+$(CG_SRC_DIR)/model/applied: $(call cg_stamp,model/fakeregfile_64x64.v $(CG_MODEL_PATCH))
 	rm -rf $(CG_SRC_DIR)/model $(CG_SRC_DIR)/model_work
 	mkdir -p $(CG_SRC_DIR)/model_work/model
 	cp model/fakeregfile_64x64.v $(CG_SRC_DIR)/model_work/model/
