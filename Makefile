@@ -368,10 +368,13 @@ RELEASED_OUT_1000 = build/signoff/uoq-1000
 # check alone, in a configuration of its own (see its file), on the released
 # and on the ECO's database of each grade. The ECO must save at least a fifth
 # of the released figure, which release 1.2 put at 72.16 mW (900 MHz) and
-# 79.56 mW (1.0 GHz).
+# 79.56 mW (1.0 GHz). make average-released-1.0 measures release 1.0 alone,
+# for the record of the power window.
 AVERAGE_RATIO = 0.80
 AVERAGE_BOUND_900  = 57.7
 AVERAGE_BOUND_1000 = 63.6
+AVERAGE_VARS_released-1.0  = design=design.json layout=build/pnr/final netlist=build/synth/uoq.v \
+  sdc=constraints/uoq_func.sdc model=model/fakeregfile_64x64.v
 AVERAGE_VARS_released-900  = design=design.json layout=build/eco/final netlist=build/synth/uoq.v \
   sdc=constraints/uoq_func.sdc model=model/fakeregfile_64x64.v
 AVERAGE_VARS_cg-900        = design=designs/uoq_cg.json layout=build/cg/final netlist=build/cg/synth/uoq.v \
