@@ -186,9 +186,12 @@ $(RESULTS_DIR)/8_global_route_congestion.png: $(call stamp,flow/congestion_map.p
 # from any run's routed block. It is remade on every call.
 LAYOUT_PICTURE_DEF ?= $(RESULTS_DIR)/final.def
 LAYOUT_PICTURE ?= runs/layout.png
+LAYOUT_PICTURE_MARK ?=
+LAYOUT_PICTURE_MARK_LABEL ?=
 .PHONY: readme_picture
 readme_picture:
-	$(PYTHON) flow/layout_picture.py $(LAYOUT_PICTURE_DEF) $(LAYOUT_PICTURE) $(SC_LEF) $(ADDITIONAL_LEFS)
+	LAYOUT_PICTURE_MARK='$(LAYOUT_PICTURE_MARK)' LAYOUT_PICTURE_MARK_LABEL='$(LAYOUT_PICTURE_MARK_LABEL)' \
+	  $(PYTHON) flow/layout_picture.py $(LAYOUT_PICTURE_DEF) $(LAYOUT_PICTURE) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # FLOORPLAN AND SCAN RULES
 # The floorplan rules are checked before placement, and the placement and
@@ -625,6 +628,7 @@ own-cases: $(CELL_MODELS) $(MBIST_PATTERN)
 	  --log tests/cases/shift_ir.log tests/cases/shift_ir_VDD.voltage.csv,IR drop without the VSS voltages,no voltage file of VSS)
 	$(call expect_failure,python3 scripts/check_average_power.py --released tests/cases/average_power_released.json \
 	  --eco tests/cases/average_power_eco.json --ratio 0.80 --bound 57.7,average power 19.5% below the released,FAIL check_average_power: uoq-average-cg-900 58.10 mW)
+	$(MAKE) --no-print-directory cg_gate_cases
 	@echo "PASS own-cases: every check failed on its bad input"
 
 # MUTANT PROOFS
@@ -765,6 +769,14 @@ clock_gate_timing:
 	cat $(foreach mode,$(GATE_MODES),$(foreach corner,SS TT FF,$(dir $(GATE_REPORT))gate_timing/$(mode)_$(corner).log)) \
 	  | grep '^GATES' > $(GATE_REPORT)
 	cat $(GATE_REPORT)
+
+# The ECO's finished layout drawn as the README picture, with its clock gates
+# marked, such as make GRADE=1000 cg_picture CG_PICTURE=runs/r17_layout_1000.png
+CG_PICTURE ?= $(CG_DIR)/final_gates.png
+.PHONY: cg_picture
+cg_picture:
+	$(MAKE) --no-print-directory readme_picture LAYOUT_PICTURE_DEF=$(CG_DIR)/final.def LAYOUT_PICTURE=$(CG_PICTURE) \
+	  LAYOUT_PICTURE_MARK='u_bank[0-9]+\.u_(write|read)_gate\.u_icg' LAYOUT_PICTURE_MARK_LABEL='ECO CLOCK GATES'
 
 # The wires of any routed DEF, extracted as sign-off extracts them, such as
 # make extract_layout EXTRACT_LAYOUT=build/cg/routed

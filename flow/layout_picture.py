@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import collections
+import os
 import re
 import struct
 import sys
@@ -22,6 +23,8 @@ ROWS = (232, 228, 218)
 MACRO = (150, 150, 150)
 MACRO_EDGE = (80, 80, 80)
 OUTLINE = (60, 60, 60)
+MARK = (225, 25, 30)
+MARK_SIZE = 7  # pixels: marked cells are drawn at least this size, over everything
 
 # CELL UNITS
 # The first rule that matches the instance name wins. Cells that no rule
@@ -293,6 +296,13 @@ def main():
         paint(labels, x, y, max(step, width) * (count_x - 1) + width, height * count_y, label["rows"])
 
     unit, unmatched = assign_units(design["cells"], design["nets"])
+
+    # MARKED CELLS
+    # LAYOUT_PICTURE_MARK, a pattern of instance names, picks cells to be drawn
+    # as squares over everything else, such as the gates of an ECO; the
+    # legend gives them LAYOUT_PICTURE_MARK_LABEL.
+    mark_rule = os.environ.get("LAYOUT_PICTURE_MARK", "")
+    marked = []
     blocks = []
     counts = collections.Counter()
     for name, cell, x, y, orient in design["cells"]:
@@ -307,6 +317,10 @@ def main():
             continue
         paint(labels, x, y, width, height, label[unit[name]])
         counts[unit[name]] += 1
+        if mark_rule and re.fullmatch(mark_rule, name):
+            marked.append((x + width / 2, y + height / 2))
+    if mark_rule and not marked:
+        sys.exit(f"{def_file}: no instance matches LAYOUT_PICTURE_MARK {mark_rule}")
 
     # SHARES
     # Each pixel mixes the colours of its labels by area. Cell shares are
@@ -357,6 +371,15 @@ def main():
             mask = text_mask(bank.group(1))
             blend(die, (top + bottom - mask.shape[0]) // 2, (left + right - mask.shape[1]) // 2 + 1, mask, WHITE)
 
+    # Marked cells: a square with a dark edge at each cell's centre.
+    half = MARK_SIZE // 2
+    for x, y in marked:
+        column = int((x - die_left) * scale)
+        row = int((die_top - y) * scale)
+        top, left = max(row - half, 0), max(column - half, 0)
+        die[top:row + half + 1, left:column + half + 1] = OUTLINE
+        die[top + 1:row + half, left + 1:column + half] = MARK
+
     # FRAME AND PORTS
     # Ports are ticks outside the die edge they sit on.
     width = DIE_WIDTH + 2 * MARGIN
@@ -393,20 +416,24 @@ def main():
                 pixels[MARGIN + die_height + 2:MARGIN + die_height + 1 + TICK, column - 1:column + 2] = colour
 
     # LEGEND
-    # Cells on the left and ports on the right, four entries a column.
+    # Cells on the left and ports on the right, four entries a column, or
+    # five with marked cells.
     cell_keys = [(label, colour, "box") for label, colour in UNITS.values()]
     wire_tint = tuple(np.array(ROWS) * (1 - WIRE_ALPHA) + np.array(UNITS["fill"][1]) * WIRE_ALPHA)
     cell_keys += [("REGISTER FILE", MACRO, "box"), ("EMPTY ROWS", ROWS, "box"), ("FILL BUS WIRES", wire_tint, "box")]
+    if marked:
+        cell_keys.append((os.environ.get("LAYOUT_PICTURE_MARK_LABEL", "MARKED CELLS"), MARK, "box"))
     port_keys = [(label, colour, "tick") for label, colour in PORT_GROUPS.values()]
     line = 17
-    legend = np.full((line * 5 + 8, width, 3), WHITE, float)
+    per_column = 5 if marked else 4
+    legend = np.full((line * (per_column + 1) + 8, width, 3), WHITE, float)
     column_left = MARGIN
     for title, keys in (("CELLS", cell_keys), ("PORTS", port_keys)):
         mask = text_mask(title)
         blend(legend, 2, column_left, mask, OUTLINE)
-        for start in range(0, len(keys), 4):
+        for start in range(0, len(keys), per_column):
             widest = 0
-            for row, (text, colour, style) in enumerate(keys[start:start + 4]):
+            for row, (text, colour, style) in enumerate(keys[start:start + per_column]):
                 top = 2 + line * (row + 1)
                 if style == "box":
                     legend[top + 1:top + 11, column_left:column_left + 10] = colour
