@@ -628,6 +628,8 @@ own-cases: $(CELL_MODELS) $(MBIST_PATTERN)
 	  --log tests/cases/shift_ir.log tests/cases/shift_ir_VDD.voltage.csv,IR drop without the VSS voltages,no voltage file of VSS)
 	$(call expect_failure,python3 scripts/check_average_power.py --released tests/cases/average_power_released.json \
 	  --eco tests/cases/average_power_eco.json --ratio 0.80 --bound 57.7,average power 19.5% below the released,FAIL check_average_power: uoq-average-cg-900 58.10 mW)
+	$(call expect_failure,python3 scripts/eco_changes.py tests/cases/eco_changes_no_nets.def \
+	  tests/cases/eco_changes_no_nets.def,ECO listing of a DEF without nets,FAIL eco_changes: tests/cases/eco_changes_no_nets.def has no NETS section)
 	$(MAKE) --no-print-directory cg_gate_cases
 	@echo "PASS own-cases: every check failed on its bad input"
 
@@ -777,6 +779,12 @@ CG_PICTURE ?= $(CG_DIR)/final_gates.png
 cg_picture:
 	$(MAKE) --no-print-directory readme_picture LAYOUT_PICTURE_DEF=$(CG_DIR)/final.def LAYOUT_PICTURE=$(CG_PICTURE) \
 	  LAYOUT_PICTURE_MARK='u_bank[0-9]+\.u_(write|read)_gate\.u_icg' LAYOUT_PICTURE_MARK_LABEL='ECO CLOCK GATES'
+
+# The cells and nets that the ECO added, removed or changed against the
+# released database, for its run record.
+.PHONY: cg_changes
+cg_changes: $(CG_DIR)/final.def
+	python3 scripts/eco_changes.py $(CG_START).def $(CG_DIR)/final.def | tee $(CG_DIR)/reports/eco_changes.txt
 
 # The wires of any routed DEF, extracted as sign-off extracts them, such as
 # make extract_layout EXTRACT_LAYOUT=build/cg/routed
