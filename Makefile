@@ -630,6 +630,8 @@ own-cases: $(CELL_MODELS) $(MBIST_PATTERN)
 	  --eco tests/cases/average_power_eco.json --ratio 0.80 --bound 57.7,average power 19.5% below the released,FAIL check_average_power: uoq-average-cg-900 58.10 mW)
 	$(call expect_failure,python3 scripts/eco_changes.py tests/cases/eco_changes_no_nets.def \
 	  tests/cases/eco_changes_no_nets.def,ECO listing of a DEF without nets,FAIL eco_changes: tests/cases/eco_changes_no_nets.def has no NETS section)
+	$(call expect_failure,python3 scripts/gate_timing_table.py --before tests/cases/gate_timing_unread.txt \
+	  --after tests/cases/gate_timing_unread.txt,clock-gate timing report with an unread slack,FAIL gate_timing_table: tests/cases/gate_timing_unread.txt:3 unread slack)
 	$(MAKE) --no-print-directory cg_gate_cases
 	@echo "PASS own-cases: every check failed on its bad input"
 
@@ -779,6 +781,15 @@ CG_PICTURE ?= $(CG_DIR)/final_gates.png
 cg_picture:
 	$(MAKE) --no-print-directory readme_picture LAYOUT_PICTURE_DEF=$(CG_DIR)/final.def LAYOUT_PICTURE=$(CG_PICTURE) \
 	  LAYOUT_PICTURE_MARK='u_bank[0-9]+\.u_(write|read)_gate\.u_icg' LAYOUT_PICTURE_MARK_LABEL='ECO CLOCK GATES'
+
+# The clock-gate timing of the released database and of the ECO's, side by
+# side in two tables, for the run record.
+.PHONY: clock_gate_tables
+clock_gate_tables:
+	$(MAKE) --no-print-directory clock_gate_timing GATE_LAYOUT=$(CG_START) GATE_REPORT=$(CG_DIR)/reports/gate_timing_before/report.txt
+	$(MAKE) --no-print-directory clock_gate_timing GATE_LAYOUT=$(CG_DIR)/final GATE_REPORT=$(CG_DIR)/reports/gate_timing_after/report.txt
+	python3 scripts/gate_timing_table.py --before $(CG_DIR)/reports/gate_timing_before/report.txt \
+	  --after $(CG_DIR)/reports/gate_timing_after/report.txt | tee $(CG_DIR)/reports/gate_timing_tables.txt
 
 # The cells and nets that the ECO added, removed or changed against the
 # released database, for its run record.

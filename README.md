@@ -117,11 +117,18 @@ content of one of its inputs changes, not its date.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | both grades from the sources, side by side: synthesis, layout to GDS, the hold ECO or hold rounds with GDS and hand-off views, then the whole sign-off run on `signoff/uoq_eco.toml` and `signoff/uoq_1000.toml` and the own checks on each grade's netlist; fails if any part fails |
-| `make signoff_1000` | the 1.0 GHz grade alone (with the release 1.1 database that its frozen check compares with) |
+| `make signoff` | release 1.3 of both grades from the sources, side by side: synthesis, layout to GDS and the hold ECO or hold rounds of each grade's release, then the clock-gating ECO on that database with its GDS and hand-off views and the patched RTL's synthesis; then the whole sign-off run on `signoff/uoq_cg.toml` and `signoff/uoq_cg_1000.toml`, and beside it the own checks on each ECO netlist, its equivalence with the patched RTL, `make check-views` on its views and the average power of the released and the ECO database; fails if any part fails |
+| `make signoff_1_2` | release 1.2 as it was released: both grades built the same way without the clock gates, judged by `signoff/uoq_eco.toml` and `signoff/uoq_1000.toml`, with the own checks on each grade's netlist |
+| `make signoff_1000` | the 1.0 GHz grade of release 1.2 alone (with the release 1.1 database that its frozen check compares with) |
 | `make signoff_1_0` | release 1.0: the 900 MHz layout without the ECO, judged by `signoff/uoq.toml` |
 | `make GRADE=1000 <target>` | any target below for the 1.0 GHz grade, in `build/g1000` |
 | `make hold_eco`, `make hold_eco_gds` | the hold ECO on the finished 1.0 database, into `build/eco`; with `GRADE=1000` the grade's hold rounds, into `build/g1000/eco` |
+| `make cg_sources` | the RTL and register-file model of release 1.3: `eco/clock_gating_rtl.patch` and `eco/clock_gating_model.patch` applied to copies in `build/cg_src` |
+| `make cg_layout`, `make cg_synth`, `make cg_views`, `make cg_equiv`, `make cg_check_views` | the clock-gating ECO on the grade's released database into `build/cg` (`build/g1000/cg` with `GRADE=1000`): gates, routing of the changed nets, hold rounds, fill, extraction and GDS; the patched RTL's synthesis; the ECO's views; its netlist against the patched RTL; its views held to its layout |
+| `make cg_changes`, `make cg_picture` | the cells and nets that the ECO added or changed against the released DEF; the ECO's layout drawn with its gates marked |
+| `make clock_gate_timing` | macro clock-pin arrival and slew, the worst macro-input setup and hold, macro-output setup and hold and gate-enable checks, in every mode at SS, TT and FF, one corner a session; `GATE_LAYOUT` names another layout, such as the released database |
+| `make average_power_900`, `make average_power_1000` | average power over the whole workload run of the released and the ECO database, each from sign-off's power check alone, and the check of the ECO's figure against its bound; `make average-released-1.0` measures release 1.0 |
+| `make cg_gate_cases` | the gated-clock bench on the patched sources and on copies with either gate's enable tied high, which must fail |
 | `make macro_derates` | the grade's register file derates from the kit's Liberty |
 | `make macro_derate_study` | release 1.1 timed with the grade's derates at its own period |
 | `make synth` | synthesis at the SS corner into `build/synth/uoq.v` |
@@ -172,12 +179,12 @@ and `uoq_FF.lib` with the ports' setup, hold and clock-to-output against
 | `model/` | behavioural model of the register-file macro |
 | `tb/` | testbench and reference model |
 | `tests/` | benches, bad inputs and proofs of the project's own checks |
-| `constraints/` | SDC for each mode; `uoq_1000/` those of the 1.0 GHz grade with its register file derates |
-| `designs/` | design description of the 1.0 GHz grade |
+| `constraints/` | SDC for each mode; `uoq_1000/` those of the 1.0 GHz grade with its register file derates; `uoq_cg/` those of the 900 MHz clock-gating ECO, which time the register file with the same derates |
+| `designs/` | design descriptions of the 1.0 GHz grade and of each grade's clock-gating ECO |
 | `flow/` | layout scripts, one per stage, and their settings; `grade_1000.mk` for the 1.0 GHz grade |
-| `eco/` | the hold ECO of release 1.1 and the grade's hold rounds: scripts and settings |
+| `eco/` | the hold ECO of release 1.1 and the grade's hold rounds; the clock-gating ECO of release 1.3: its RTL and model patches, layout scripts and settings |
 | `scripts/` | the project's own checks and report scripts |
-| `signoff/` | sign-off configuration, the specification's limits, bump sources, chain order |
+| `signoff/` | sign-off configurations of each release and grade, the specification's limits, the average-power measurement, bump sources, chain order |
 | `tools/` | everything that names the team's tools |
 | `doc/` | plan, interface specification, design review, integration notes, test notes |
 | `runs/` | run table, run records and the sign-off record `signoff.csv` |
