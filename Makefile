@@ -762,7 +762,7 @@ GATE_LAYOUT ?= $(CG_DIR)/final
 GATE_SDC_STEM ?= $(CG_SDC_STEM)
 GATE_MODES ?= func shift capture mbist tap
 GATE_REPORT ?= $(CG_DIR)/reports/clock_gate_timing.txt
-export GATE_PATH_TO
+export GATE_PATH_TO GATE_FREE_SCAN_EN
 .PHONY: clock_gate_timing
 clock_gate_timing:
 	@mkdir -p $(dir $(GATE_REPORT)) $(dir $(GATE_REPORT))gate_timing

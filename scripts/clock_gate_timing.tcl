@@ -27,6 +27,16 @@ set ::env(SIGNOFF_CORNER) $corner
 read_sdc $::env(GATE_SDC)
 set mode $::env(GATE_MODE)
 
+# STAND-IN FOR SHIFT
+# With scan_en held at 1 on a gate's test enable, the timer passes no rising
+# edge through the gate, so the macros behind the ECO's gates have no path
+# in shift. GATE_FREE_SCAN_EN=1 takes the case analysis off scan_en, so that
+# the paths of both its values are timed, a superset of the shift paths.
+if {[info exists ::env(GATE_FREE_SCAN_EN)] && $::env(GATE_FREE_SCAN_EN) eq "1"} {
+  unset_case_analysis [get_ports scan_en]
+  puts "scan_en: case analysis taken off"
+}
+
 proc report_line {label value} {
   puts [format "GATES %s %s %s: %s" $::corner $::mode $label $value]
 }
