@@ -371,8 +371,10 @@ RELEASED_OUT_1000 = build/signoff/uoq-1000
 # check alone, in a configuration of its own (see its file), on the released
 # and on the ECO's database of each grade. The ECO must save at least a fifth
 # of the released figure, which release 1.2 put at 72.16 mW (900 MHz) and
-# 79.56 mW (1.0 GHz). make average-released-1.0 measures release 1.0 alone,
-# for the record of the power window.
+# 79.56 mW (1.0 GHz). The two measurements of a grade follow one another,
+# since each holds the whole workload's activity in memory beside the
+# grade's sign-off run. make average-released-1.0 measures release 1.0
+# alone, for the record of the power window.
 AVERAGE_RATIO = 0.80
 AVERAGE_BOUND_900  = 57.7
 AVERAGE_BOUND_1000 = 63.6
@@ -395,7 +397,7 @@ average-%:
 
 average_power_900 average_power_1000: average_power_%:
 	@status=0; \
-	$(MAKE) -k -j 2 --no-print-directory average-released-$* average-cg-$* || status=1; \
+	$(MAKE) -k --no-print-directory average-released-$* average-cg-$* || status=1; \
 	python3 scripts/check_average_power.py --released build/signoff/average-released-$*/report.json \
 	  --eco build/signoff/average-cg-$*/report.json --ratio $(AVERAGE_RATIO) --bound $(AVERAGE_BOUND_$*) || status=1; \
 	exit $$status
