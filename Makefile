@@ -634,6 +634,7 @@ own-cases: $(CELL_MODELS) $(MBIST_PATTERN)
 	  tests/cases/eco_changes_no_nets.def,ECO listing of a DEF without nets,FAIL eco_changes: tests/cases/eco_changes_no_nets.def has no NETS section)
 	$(call expect_failure,python3 scripts/gate_timing_table.py --before tests/cases/gate_timing_unread.txt \
 	  --after tests/cases/gate_timing_unread.txt,clock-gate timing report with an unread slack,FAIL gate_timing_table: tests/cases/gate_timing_unread.txt:3 unread slack)
+	$(call expect_failure,python3 scripts/power_table.py "case:bank phase:tests/cases/power_table_no_vss.json",power table of a report without the VSS drop,FAIL power_table: tests/cases/power_table_no_vss.json has no drop of VSS)
 	$(MAKE) --no-print-directory cg_gate_cases
 	@echo "PASS own-cases: every check failed on its bad input"
 

@@ -1085,14 +1085,17 @@ each written layout as sign-off does. The grade's flow ends there, with
 Register-file clock gates
 -------------------------
 
-Each register file draws 1.345 pJ on every rising edge of ``wclk`` and of
-``rclk``, and its Liberty view puts no enable condition on that energy.
-Both pins took the free-running ``clk``, so the eighteen pins drew
-18 x 1.345 pJ x 0.9 GHz = 21.8 mW at 900 MHz (24.2 mW at 1.0 GHz) whether
-a bank was read, written or idle. In the bypass phase of the workload no
-bank is read or written, and over the whole run the port enables are high
-about 53% of the time. Release 1.3 gates the two clocks of every bank by
-their port enables, as an ECO on each grade's released database.
+Each register file's Liberty view puts 1.345 pJ of internal energy on
+every rising and every falling edge of ``wclk`` and of ``rclk``, with no
+enable condition. Both pins took the free-running ``clk``, so the eighteen
+pins drew 18 x 2 x 1.345 pJ x 0.9 GHz = 43.6 mW at 900 MHz (48.4 mW at
+1.0 GHz) whether a bank was read, written or idle: nearly all of the
+macros' 45.06 mW (49.90 mW) of average power over the workload run, of
+which the data pins' own energy and the rest is about 1.5 mW. In the
+bypass phase of the workload no bank is read or written, and over the
+whole run the port enables are high about 53% of the time. Release 1.3
+gates the two clocks of every bank by their port enables, as an ECO on
+each grade's released database.
 
 Gates and enables
 ~~~~~~~~~~~~~~~~~
@@ -1145,44 +1148,77 @@ Gate size and clock tap
 A macro clock pin loads 25 fF. The project's gate maps to ICGx1, which
 gives about 200 ps of slew into that load at TT against sign-off's 60 ps
 limit on clock pins, so the ECO places ICGx5, the same function sized for
-the load. It gives 53 ps of slew at SS, 35 ps at TT and 26 ps at FF at the
-pin.
+the load. In the record run of release 1.3 the worst pin slew was 53.4 ps
+at SS, 36.2 ps at TT and 27.3 ps at FF at 900 MHz (run record Release 1.3
+clock gates, from which the figures below come too).
 
 The gates hang behind the macro's clock buffer, which now drives two gate
-inputs in place of both pins. The pins are clocked 29 ps later at SS and
-15 ps later at FF, which the macro paths take:
+inputs in place of both pins. The latest pin is clocked 28.7 ps later at
+SS (283.2 to 311.9 ps) and 15.3 ps later at FF at 900 MHz, which the macro
+paths take:
 
-- Launch from the macro outputs loses the 29 ps at SS. At 900 MHz, timed
+- Launch from the macro outputs loses the delay at SS. At 900 MHz, timed
   with the 1.0 GHz grade's kit-spread derates of the register file
-  (``constraints/uoq_cg``), the worst macro output keeps 108 ps.
-- Capture at the macro inputs gains the 29 ps of setup at SS and loses the
-  15 ps of hold at FF. The worst input keeps 14.8 ps at 900 MHz, and at
-  1.0 GHz seven inputs fall under 10 ps, where the hold rounds pad them in
-  the pin channel.
+  (``constraints/uoq_cg``), the worst macro output goes from +136.5 to
+  +108.3 ps; at 1.0 GHz from +194.1 to +164.6 ps.
+- Capture at the macro inputs gains setup at SS and loses hold at FF. The
+  worst input goes from +30.1 to +15.1 ps at 900 MHz, where nothing needs
+  repair. At 1.0 GHz, from +23.4 ps, seven endpoints fell under the hold
+  rounds' 11 ps target (worst +8.99 ps), and the rounds padded them with
+  nine buffers in the pin channel; the worst input then keeps +11.3 ps.
 
 In the buffer's place, on its feed net, the gates clocked the pins only
 15 ps later at SS, but loaded a net that also clocks registers, left
-5.3 ps of hold at FF there, and took nine cells of the release out.
+5.3 ps of hold at FF there, and took nine cells of the release out, for
+14 ps of the macro paths' margin that they did not need.
 
 The gate's clock-gating check sees the enable at the macro pin, behind
-its hold buffers, and the gate's clock about 30 ps ahead of the pin.
-Taken ahead of the hold buffers, the read enable of the 1.0 GHz grade
-loaded an AO32x1 with nine gates across the banks and lost 100 ps of
-setup at ``ren_in``.
+its hold buffers, and the gate's clock about 30 ps ahead of the pin. It
+keeps at least +201.7 ps of setup at SS at 900 MHz and +184.7 ps at
+1.0 GHz. Taken ahead of the hold buffers, the read enable of the 1.0 GHz
+grade loaded an AO32x1 with nine gates across the banks and lost 100 ps
+of setup at ``ren_in``.
+
+In shift, ``scan_en`` holds every gate's test enable at 1, and the timer
+passes no clock edge through an ICG so held, so no macro path is timed in
+shift after the ECO, by the flow or by sign-off. No macro works in shift,
+since its enables are held off and every flop takes its scan input. With
+the case analysis taken off ``scan_en``, a superset of the shift paths
+keeps at least +12.3 ps of macro-input hold at FF at 900 MHz and +11.3 ps
+at 1.0 GHz.
 
 Power
 ~~~~~
 
+Over the whole workload run a port's enable is high in a share *d* of the
+cycles, and the gated pin then takes 2 x 1.345 pJ only in those cycles.
+With *d* about 0.53 for both ports, the average falls by
+(1 - *d*) x 43.6 mW, about 20.5 mW, at 900 MHz, and by about 22.7 mW at
+1.0 GHz, 28% of the released grade's 72.16 mW and 79.56 mW. The gates add
+their own clock pins' energy on the free-running ``clk``, and the gated
+wires toggle less, which together move the clock group by less than
+0.1 mW. Sign-off's power check measured, on the record run's databases
+(run record Release 1.3 clock gates):
+
+================  ==========  ===========  ==========  ===========
+Figure, mW        900 MHz     900 MHz ECO  1.0 GHz     1.0 GHz ECO
+================  ==========  ===========  ==========  ===========
+whole run         72.16       51.79        79.56       56.84
+of which macros   45.06       24.74        49.90       27.23
+clock group       3.64        3.59         4.17        4.12
+================  ==========  ===========  ==========  ===========
+
+The macros fell by 20.32 and 22.68 mW, so *d* was 0.534 and 0.532.
 Full-drain power cannot fall, because every bank is read and written in
-every cycle of the bank phase. It may rise by the gates' own power, and
-each ECO configuration bounds it to 1.02 times the released grade's
-full-drain figure (74.93 mW at 900 MHz, 82.49 mW at 1.0 GHz). Average power
-over the whole workload run falls by the idle share of the macro clocks.
-Sign-off's power check measures it alone, in a configuration that cannot
-include the locked window, on the released and on the ECO's databases
-inside ``make signoff``, and ``scripts/check_average_power.py`` holds the
-ECO to 0.80 times the released figure (57.7 mW at 900 MHz, 63.6 mW at
-1.0 GHz).
+every cycle of the bank phase (*d* = 1 there). It may rise by the gates'
+own power, and each ECO configuration bounds it to 1.02 times the released
+grade's full-drain figure (74.93 mW at 900 MHz, 82.49 mW at 1.0 GHz).
+Sign-off's power check measures the average alone, in a configuration that
+cannot include the locked window, on the released and on the ECO's
+databases inside ``make signoff``, and ``scripts/check_average_power.py``
+holds the ECO to 0.80 times the released figure and to 57.7 mW at
+900 MHz and 63.6 mW at 1.0 GHz. The macro power rests on the register
+file's typical-only view and is an estimate.
 
 Verification
 ------------

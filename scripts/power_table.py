@@ -4,6 +4,7 @@
 import argparse
 import json
 import pathlib
+import re
 import sys
 
 GROUPS = ["clock", "sequential", "combinational", "macro", "leakage"]
@@ -26,12 +27,21 @@ def main():
         missing = [name for name in names if name not in figures]
         if missing:
             sys.exit(f"FAIL power_table: {path} lacks {', '.join(missing)}")
-        ir = figures.get("ir_drop_pct")
         cells = [label, window] + [f"{figures[name]:.2f}" for name in names]
-        cells.append("not run" if ir is None else f"{ir:.3f}")
+        # The drop of each rail stands in the ir check's items, such as
+        # 'drop/VDD' with '2.0819 % (at most 2.4), ...'.
+        ir = report.get("checks", {}).get("ir")
+        for rail in ("VDD", "VSS"):
+            if ir is None:
+                cells.append("not run")
+                continue
+            texts = [item.get("text", "") for item in ir.get("items", []) if item.get("name") == f"drop/{rail}"]
+            if len(texts) != 1 or not re.match(r"^[\d.]+ %", texts[0]):
+                sys.exit(f"FAIL power_table: {path} has no drop of {rail} in its ir check")
+            cells.append(f"{float(texts[0].split()[0]):.3f}")
         rows.append(cells)
 
-    header = ["Database", "Window", "Total mW"] + [f"{group.capitalize()} mW" for group in GROUPS] + ["IR drop %"]
+    header = ["Database", "Window", "Total mW"] + [f"{group.capitalize()} mW" for group in GROUPS] + ["VDD drop %", "VSS drop %"]
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     print(rule)

@@ -1,0 +1,404 @@
+Release 1.3 clock gates
+=======================
+
+Release 1.3 gates the two clocks of every register file by its port
+enables, as an ECO on each grade's released database (Design plan, section
+Register-file clock gates). This record holds the ECO's layout, its timing
+before and after, its power and its verification, all from the record run
+of ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+5621251 (run record Release 1.3), in ``build/cg`` for 900 MHz and
+``build/g1000/cg`` for 1.0 GHz. The released databases that the ECO
+starts from were rebuilt in the same run.
+
+.. image:: r17_layout.png
+
+The 900 MHz ECO's finished layout, drawn by ``make cg_picture`` from
+``build/cg/final.def`` of the record run, with the eighteen gates marked in
+red. Each pair sits in the pin channel at the north end of its macro,
+beside the macro's clock pins and its clock buffer.
+
+Cells and nets
+--------------
+
+Listed by ``make cg_changes`` (``scripts/eco_changes.py``), which compares
+the ECO's final DEF with the released final DEF by component and by the
+pins of each net. No cell of the release was moved, resized or removed,
+other than the fill cells that the finishing stage takes out around new
+cells. The 900 MHz ECO adds the eighteen gates and no hold buffer:
+
+::
+
+    Start: build/eco/final.def, 318221 components, 47162 nets
+    Result: build/cg/final.def, 318044 components, 47180 nets
+
+    Cells other than fill and taps: 18 added, 0 removed, 0 changed
+      added    u_bank0.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (15.714, 83.700) N
+      added    u_bank0.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (15.552, 83.970) FS
+      added    u_bank1.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (32.238, 83.970) FS
+      added    u_bank1.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (32.076, 84.240) N
+      added    u_bank2.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (48.114, 84.510) FS
+      added    u_bank2.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (48.762, 83.160) N
+      added    u_bank3.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (64.584, 84.510) FS
+      added    u_bank3.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (65.124, 84.780) N
+      added    u_bank4.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (98.334, 84.780) N
+      added    u_bank4.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (98.172, 84.240) N
+      added    u_bank5.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (114.858, 83.700) N
+      added    u_bank5.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (114.696, 83.970) FS
+      added    u_bank6.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (131.382, 83.970) FS
+      added    u_bank6.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (131.220, 84.240) N
+      added    u_bank7.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (147.906, 83.700) N
+      added    u_bank7.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (147.744, 83.970) FS
+      added    u_bank8.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (81.810, 84.780) N
+      added    u_bank8.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (81.810, 83.970) FS
+    Fill and tap cells: 18 added, 213 removed
+      FILLER_ASAP7_75t_L       +15 -207
+      FILLERxp5_ASAP7_75t_L    +3 -6
+
+    Nets: 18 added, 0 removed, 20 changed
+      changed  net381: +u_bank3.u_read_gate.u_icg/ENA
+      changed  net382: +u_bank0.u_read_gate.u_icg/ENA +u_bank1.u_read_gate.u_icg/ENA +u_bank2.u_read_gate.u_icg/ENA
+      changed  net383: +u_bank8.u_read_gate.u_icg/ENA
+      changed  net384: +u_bank4.u_read_gate.u_icg/ENA +u_bank5.u_read_gate.u_icg/ENA +u_bank6.u_read_gate.u_icg/ENA +u_bank7.u_read_gate.u_icg/ENA
+      changed  net438: +u_bank3.u_write_gate.u_icg/ENA
+      changed  net440: +u_bank8.u_write_gate.u_icg/ENA
+      changed  net441: +u_bank4.u_write_gate.u_icg/ENA +u_bank5.u_write_gate.u_icg/ENA +u_bank6.u_write_gate.u_icg/ENA +u_bank7.u_write_gate.u_icg/ENA
+      changed  net6282: +u_bank1.u_write_gate.u_icg/ENA +u_bank2.u_write_gate.u_icg/ENA
+      changed  net6283: +u_bank0.u_write_gate.u_icg/ENA
+      changed  net6490: +u_bank4.u_read_gate.u_icg/SE +u_bank4.u_write_gate.u_icg/SE +u_bank5.u_read_gate.u_icg/SE +u_bank5.u_write_gate.u_icg/SE +u_bank6.u_read_gate.u_icg/SE +u_bank6.u_write_gate.u_icg/SE +u_bank7.u_read_gate.u_icg/SE +u_bank7.u_write_gate.u_icg/SE +u_bank8.u_read_gate.u_icg/SE +u_bank8.u_write_gate.u_icg/SE
+      changed  scan_enable_chain16_leaf1_out: +u_bank0.u_read_gate.u_icg/SE +u_bank0.u_write_gate.u_icg/SE +u_bank1.u_read_gate.u_icg/SE +u_bank1.u_write_gate.u_icg/SE +u_bank2.u_read_gate.u_icg/SE +u_bank2.u_write_gate.u_icg/SE +u_bank3.u_read_gate.u_icg/SE +u_bank3.u_write_gate.u_icg/SE
+      added    u_bank0.u_read_gate.gated_clk: +u_bank0.u_ram/rclk +u_bank0.u_read_gate.u_icg/GCLK
+      added    u_bank0.u_write_gate.gated_clk: +u_bank0.u_ram/wclk +u_bank0.u_write_gate.u_icg/GCLK
+      changed  u_bank0_u_ram_clock6273: +u_bank0.u_read_gate.u_icg/CLK +u_bank0.u_write_gate.u_icg/CLK -u_bank0.u_ram/rclk -u_bank0.u_ram/wclk
+      added    u_bank1.u_read_gate.gated_clk: +u_bank1.u_ram/rclk +u_bank1.u_read_gate.u_icg/GCLK
+      added    u_bank1.u_write_gate.gated_clk: +u_bank1.u_ram/wclk +u_bank1.u_write_gate.u_icg/GCLK
+      changed  u_bank1_u_ram_clock6274: +u_bank1.u_read_gate.u_icg/CLK +u_bank1.u_write_gate.u_icg/CLK -u_bank1.u_ram/rclk -u_bank1.u_ram/wclk
+      added    u_bank2.u_read_gate.gated_clk: +u_bank2.u_ram/rclk +u_bank2.u_read_gate.u_icg/GCLK
+      added    u_bank2.u_write_gate.gated_clk: +u_bank2.u_ram/wclk +u_bank2.u_write_gate.u_icg/GCLK
+      changed  u_bank2_u_ram_clock6275: +u_bank2.u_read_gate.u_icg/CLK +u_bank2.u_write_gate.u_icg/CLK -u_bank2.u_ram/rclk -u_bank2.u_ram/wclk
+      added    u_bank3.u_read_gate.gated_clk: +u_bank3.u_ram/rclk +u_bank3.u_read_gate.u_icg/GCLK
+      added    u_bank3.u_write_gate.gated_clk: +u_bank3.u_ram/wclk +u_bank3.u_write_gate.u_icg/GCLK
+      changed  u_bank3_u_ram_clock6276: +u_bank3.u_read_gate.u_icg/CLK +u_bank3.u_write_gate.u_icg/CLK -u_bank3.u_ram/rclk -u_bank3.u_ram/wclk
+      added    u_bank4.u_read_gate.gated_clk: +u_bank4.u_ram/rclk +u_bank4.u_read_gate.u_icg/GCLK
+      added    u_bank4.u_write_gate.gated_clk: +u_bank4.u_ram/wclk +u_bank4.u_write_gate.u_icg/GCLK
+      changed  u_bank4_u_ram_clock6277: +u_bank4.u_read_gate.u_icg/CLK +u_bank4.u_write_gate.u_icg/CLK -u_bank4.u_ram/rclk -u_bank4.u_ram/wclk
+      added    u_bank5.u_read_gate.gated_clk: +u_bank5.u_ram/rclk +u_bank5.u_read_gate.u_icg/GCLK
+      added    u_bank5.u_write_gate.gated_clk: +u_bank5.u_ram/wclk +u_bank5.u_write_gate.u_icg/GCLK
+      changed  u_bank5_u_ram_clock6278: +u_bank5.u_read_gate.u_icg/CLK +u_bank5.u_write_gate.u_icg/CLK -u_bank5.u_ram/rclk -u_bank5.u_ram/wclk
+      added    u_bank6.u_read_gate.gated_clk: +u_bank6.u_ram/rclk +u_bank6.u_read_gate.u_icg/GCLK
+      added    u_bank6.u_write_gate.gated_clk: +u_bank6.u_ram/wclk +u_bank6.u_write_gate.u_icg/GCLK
+      changed  u_bank6_u_ram_clock6279: +u_bank6.u_read_gate.u_icg/CLK +u_bank6.u_write_gate.u_icg/CLK -u_bank6.u_ram/rclk -u_bank6.u_ram/wclk
+      added    u_bank7.u_read_gate.gated_clk: +u_bank7.u_ram/rclk +u_bank7.u_read_gate.u_icg/GCLK
+      added    u_bank7.u_write_gate.gated_clk: +u_bank7.u_ram/wclk +u_bank7.u_write_gate.u_icg/GCLK
+      changed  u_bank7_u_ram_clock6280: +u_bank7.u_read_gate.u_icg/CLK +u_bank7.u_write_gate.u_icg/CLK -u_bank7.u_ram/rclk -u_bank7.u_ram/wclk
+      added    u_bank8.u_read_gate.gated_clk: +u_bank8.u_ram/rclk +u_bank8.u_read_gate.u_icg/GCLK
+      added    u_bank8.u_write_gate.gated_clk: +u_bank8.u_ram/wclk +u_bank8.u_write_gate.u_icg/GCLK
+      changed  u_bank8_u_ram_clock6281: +u_bank8.u_read_gate.u_icg/CLK +u_bank8.u_write_gate.u_icg/CLK -u_bank8.u_ram/rclk -u_bank8.u_ram/wclk
+
+
+The 1.0 GHz ECO adds the eighteen gates and nine hold buffers. The first
+hold round found seven endpoints under 11 ps at FF in ``func``, and its
+repair added nine buffers: eight in front of data inputs of banks 0, 1 and
+2, whose clock pins now arrive later (see Timing), and one in front of a
+scan input in the window. The grade's write enables
+reach the banks on three nets and its read enable on one net, so four nets
+take the eighteen enables:
+
+::
+
+    Start: build/g1000/eco/final.def, 315439 components, 48010 nets
+    Result: build/g1000/cg/final.def, 315252 components, 48037 nets
+
+    Cells other than fill and taps: 27 added, 0 removed, 0 changed
+      added    hold14945                                     HB1xp67_ASAP7_75t_L      (17.334, 69.660) N
+      added    hold14946                                     HB1xp67_ASAP7_75t_L      (17.496, 71.550) FS
+      added    hold14947                                     HB1xp67_ASAP7_75t_L      (50.220, 70.740) N
+      added    hold14948                                     HB1xp67_ASAP7_75t_L      (50.166, 71.280) N
+      added    hold14949                                     HB1xp67_ASAP7_75t_L      (34.020, 71.280) N
+      added    hold14950                                     HB1xp67_ASAP7_75t_L      (50.490, 71.550) FS
+      added    hold14951                                     HB1xp67_ASAP7_75t_L      (50.274, 71.550) FS
+      added    hold14952                                     HB1xp67_ASAP7_75t_L      (49.410, 71.010) FS
+      added    hold14953                                     HB1xp67_ASAP7_75t_L      (115.830, 38.070) FS
+      added    u_bank0.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (15.714, 83.700) N
+      added    u_bank0.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (15.552, 83.970) FS
+      added    u_bank1.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (32.238, 84.240) N
+      added    u_bank1.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (32.076, 84.510) FS
+      added    u_bank2.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (47.736, 85.590) FS
+      added    u_bank2.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (48.384, 84.510) FS
+      added    u_bank3.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (64.638, 84.240) N
+      added    u_bank3.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (64.962, 83.970) FS
+      added    u_bank4.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (96.876, 82.620) N
+      added    u_bank4.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (98.172, 83.970) FS
+      added    u_bank5.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (114.858, 83.970) FS
+      added    u_bank5.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (114.696, 84.240) N
+      added    u_bank6.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (131.382, 83.700) N
+      added    u_bank6.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (131.220, 83.970) FS
+      added    u_bank7.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (147.906, 83.700) N
+      added    u_bank7.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (147.744, 83.970) FS
+      added    u_bank8.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (81.108, 83.430) FS
+      added    u_bank8.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (81.162, 83.970) FS
+    Fill and tap cells: 16 added, 230 removed
+      FILLER_ASAP7_75t_L       +14 -216
+      FILLER_ASAP7_75t_SL      +0 -4
+      FILLERxp5_ASAP7_75t_L    +2 -10
+
+    Nets: 27 added, 0 removed, 25 changed
+      added    net14726: +hold14945/Y +u_bank0.u_ram/wdata_in[42]
+      added    net14727: +hold14946/Y +u_bank0.u_ram/wdata_in[62]
+      added    net14728: +hold14947/Y +u_bank2.u_ram/wdata_in[54]
+      added    net14729: +hold14948/Y +u_bank2.u_ram/wdata_in[48]
+      added    net14730: +hold14949/Y +u_bank1.u_ram/wdata_in[62]
+      added    net14731: +hold14950/Y +u_bank2.u_ram/wdata_in[49]
+      added    net14732: +hold14951/Y +u_bank2.u_ram/wdata_in[51]
+      added    net14733: +hold14952/Y +u_bank2.u_ram/wdata_in[52]
+      added    net14734: +hold14953/Y +u_queue.u_window.g_place\[0\].payload_q\[66\]$_DFF_P_/SI
+      changed  net1697: +u_bank0.u_read_gate.u_icg/ENA +u_bank1.u_read_gate.u_icg/ENA +u_bank2.u_read_gate.u_icg/ENA +u_bank3.u_read_gate.u_icg/ENA +u_bank4.u_read_gate.u_icg/ENA +u_bank5.u_read_gate.u_icg/ENA +u_bank6.u_read_gate.u_icg/ENA +u_bank7.u_read_gate.u_icg/ENA +u_bank8.u_read_gate.u_icg/ENA
+      changed  net3137: +u_bank8.u_write_gate.u_icg/ENA
+      changed  net3138: +u_bank0.u_write_gate.u_icg/ENA +u_bank1.u_write_gate.u_icg/ENA +u_bank2.u_write_gate.u_icg/ENA +u_bank3.u_write_gate.u_icg/ENA
+      changed  net3139: +u_bank4.u_write_gate.u_icg/ENA +u_bank5.u_write_gate.u_icg/ENA +u_bank6.u_write_gate.u_icg/ENA +u_bank7.u_write_gate.u_icg/ENA
+      changed  scan_enable_chain19_leaf1_out: +u_bank0.u_read_gate.u_icg/SE +u_bank0.u_write_gate.u_icg/SE
+      changed  scan_enable_chain19_leaf4_out: +u_bank1.u_read_gate.u_icg/SE +u_bank1.u_write_gate.u_icg/SE
+      changed  scan_enable_chain22_leaf0_out: +u_bank2.u_read_gate.u_icg/SE +u_bank2.u_write_gate.u_icg/SE +u_bank3.u_read_gate.u_icg/SE +u_bank3.u_write_gate.u_icg/SE +u_bank4.u_read_gate.u_icg/SE +u_bank4.u_write_gate.u_icg/SE +u_bank5.u_read_gate.u_icg/SE +u_bank5.u_write_gate.u_icg/SE +u_bank6.u_read_gate.u_icg/SE +u_bank6.u_write_gate.u_icg/SE +u_bank7.u_read_gate.u_icg/SE +u_bank7.u_write_gate.u_icg/SE +u_bank8.u_read_gate.u_icg/SE +u_bank8.u_write_gate.u_icg/SE
+      changed  u_bank0._043_: +hold14945/A -u_bank0.u_ram/wdata_in[42]
+      changed  u_bank0._063_: +hold14946/A -u_bank0.u_ram/wdata_in[62]
+      added    u_bank0.u_read_gate.gated_clk: +u_bank0.u_ram/rclk +u_bank0.u_read_gate.u_icg/GCLK
+      added    u_bank0.u_write_gate.gated_clk: +u_bank0.u_ram/wclk +u_bank0.u_write_gate.u_icg/GCLK
+      changed  u_bank0_u_ram_clock8121: +u_bank0.u_read_gate.u_icg/CLK +u_bank0.u_write_gate.u_icg/CLK -u_bank0.u_ram/rclk -u_bank0.u_ram/wclk
+      changed  u_bank1._063_: +hold14949/A -u_bank1.u_ram/wdata_in[62]
+      added    u_bank1.u_read_gate.gated_clk: +u_bank1.u_ram/rclk +u_bank1.u_read_gate.u_icg/GCLK
+      added    u_bank1.u_write_gate.gated_clk: +u_bank1.u_ram/wclk +u_bank1.u_write_gate.u_icg/GCLK
+      changed  u_bank1_u_ram_clock8122: +u_bank1.u_read_gate.u_icg/CLK +u_bank1.u_write_gate.u_icg/CLK -u_bank1.u_ram/rclk -u_bank1.u_ram/wclk
+      changed  u_bank2._049_: +hold14948/A -u_bank2.u_ram/wdata_in[48]
+      changed  u_bank2._050_: +hold14950/A -u_bank2.u_ram/wdata_in[49]
+      changed  u_bank2._052_: +hold14951/A -u_bank2.u_ram/wdata_in[51]
+      changed  u_bank2._053_: +hold14952/A -u_bank2.u_ram/wdata_in[52]
+      changed  u_bank2._055_: +hold14947/A -u_bank2.u_ram/wdata_in[54]
+      added    u_bank2.u_read_gate.gated_clk: +u_bank2.u_ram/rclk +u_bank2.u_read_gate.u_icg/GCLK
+      added    u_bank2.u_write_gate.gated_clk: +u_bank2.u_ram/wclk +u_bank2.u_write_gate.u_icg/GCLK
+      changed  u_bank2_u_ram_clock8123: +u_bank2.u_read_gate.u_icg/CLK +u_bank2.u_write_gate.u_icg/CLK -u_bank2.u_ram/rclk -u_bank2.u_ram/wclk
+      added    u_bank3.u_read_gate.gated_clk: +u_bank3.u_ram/rclk +u_bank3.u_read_gate.u_icg/GCLK
+      added    u_bank3.u_write_gate.gated_clk: +u_bank3.u_ram/wclk +u_bank3.u_write_gate.u_icg/GCLK
+      changed  u_bank3_u_ram_clock8124: +u_bank3.u_read_gate.u_icg/CLK +u_bank3.u_write_gate.u_icg/CLK -u_bank3.u_ram/rclk -u_bank3.u_ram/wclk
+      added    u_bank4.u_read_gate.gated_clk: +u_bank4.u_ram/rclk +u_bank4.u_read_gate.u_icg/GCLK
+      added    u_bank4.u_write_gate.gated_clk: +u_bank4.u_ram/wclk +u_bank4.u_write_gate.u_icg/GCLK
+      changed  u_bank4_u_ram_clock8125: +u_bank4.u_read_gate.u_icg/CLK +u_bank4.u_write_gate.u_icg/CLK -u_bank4.u_ram/rclk -u_bank4.u_ram/wclk
+      added    u_bank5.u_read_gate.gated_clk: +u_bank5.u_ram/rclk +u_bank5.u_read_gate.u_icg/GCLK
+      added    u_bank5.u_write_gate.gated_clk: +u_bank5.u_ram/wclk +u_bank5.u_write_gate.u_icg/GCLK
+      changed  u_bank5_u_ram_clock8126: +u_bank5.u_read_gate.u_icg/CLK +u_bank5.u_write_gate.u_icg/CLK -u_bank5.u_ram/rclk -u_bank5.u_ram/wclk
+      added    u_bank6.u_read_gate.gated_clk: +u_bank6.u_ram/rclk +u_bank6.u_read_gate.u_icg/GCLK
+      added    u_bank6.u_write_gate.gated_clk: +u_bank6.u_ram/wclk +u_bank6.u_write_gate.u_icg/GCLK
+      changed  u_bank6_u_ram_clock8127: +u_bank6.u_read_gate.u_icg/CLK +u_bank6.u_write_gate.u_icg/CLK -u_bank6.u_ram/rclk -u_bank6.u_ram/wclk
+      added    u_bank7.u_read_gate.gated_clk: +u_bank7.u_ram/rclk +u_bank7.u_read_gate.u_icg/GCLK
+      added    u_bank7.u_write_gate.gated_clk: +u_bank7.u_ram/wclk +u_bank7.u_write_gate.u_icg/GCLK
+      changed  u_bank7_u_ram_clock8128: +u_bank7.u_read_gate.u_icg/CLK +u_bank7.u_write_gate.u_icg/CLK -u_bank7.u_ram/rclk -u_bank7.u_ram/wclk
+      added    u_bank8.u_read_gate.gated_clk: +u_bank8.u_ram/rclk +u_bank8.u_read_gate.u_icg/GCLK
+      added    u_bank8.u_write_gate.gated_clk: +u_bank8.u_ram/wclk +u_bank8.u_write_gate.u_icg/GCLK
+      changed  u_bank8_u_ram_clock8129: +u_bank8.u_read_gate.u_icg/CLK +u_bank8.u_write_gate.u_icg/CLK -u_bank8.u_ram/rclk -u_bank8.u_ram/wclk
+      changed  u_queue._1615_: +hold14953/A -u_queue.u_window.g_place\[0\].payload_q\[66\]$_DFF_P_/SI
+
+
+The enable of each gate is the net at its macro's ``wen_in`` or ``ren_in``
+pin, behind any hold buffer in front of that pin, so the gate and the
+macro see the same enable. The test enable comes from the nearest net of
+the ``scan_en`` tree. Each macro's own clock buffer (``BUFx12f``) now
+drives the two gates' clock pins in place of the macro's two clock pins.
+
+Gate size and clock tap
+-----------------------
+
+The RTL's gate maps to ICGx1, which cannot drive a macro clock pin within
+the 60 ps clock-pin slew (Design plan, section Register-file clock gates),
+so the ECO places ICGx5_ASAP7_75t_L, the same function. Two places were
+tried on the 900 MHz database before the ECO was written, in a working
+build:
+
+- **Behind each macro's clock buffer**, on the net that clocked both macro
+  pins. The pins then arrive about 29 ps later at SS and 15 ps later at FF.
+  No other cell changes.
+- **In the buffer's place**, on the buffer's input net, which also clocks
+  registers. The pins arrived only 15 ps later at SS, but the shared net
+  left 5.3 ps of hold at FF at those registers, and nine cells of the
+  release would have been taken out.
+
+The ECO keeps the buffer and repairs the macro paths: hold at the macro
+inputs loses about 15 ps at FF from +30.1 ps, which the hold rounds pad
+where it falls under 11 ps, and setup from the macro outputs loses about
+29 ps at SS from +136.5 ps. Tapping earlier would have cost register
+hold and removed cells of the release for 14 ps.
+
+Timing
+------
+
+``make clock_gate_timing`` times the released and the ECO's database
+alike, in the timer that sign-off uses, one corner a session, each mode
+under the ECO's constraints: ``constraints/uoq_cg`` at 900 MHz, which add
+the 1.0 GHz grade's kit-spread derates of the register file to the
+release 1.1 constraints, and the grade's own constraints at 1.0 GHz. The
+released database is timed with the same derates, so that before and
+after compare. Both were run on the record run's databases with
+``GATE_LAYOUT`` set to each (``make clock_gate_tables`` makes both in one
+call) and tabulated by ``scripts/gate_timing_table.py``.
+
+900 MHz, release 1.1 before and the ECO after:
+
+::
+
+    Macro clock pins, 18 a layout (ps)
+
+    ======  =======  ==============  ==============  =================  ================
+    Corner  Mode     Arrival before  Arrival after   Worst slew before  Worst slew after
+    ======  =======  ==============  ==============  =================  ================
+    SS      func     217.1 to 283.2  245.1 to 311.9  48.6               53.4
+    SS      shift    217.1 to 283.2  no clock edge   48.6               53.4
+    SS      capture  217.1 to 283.2  245.1 to 311.9  48.6               53.4
+    SS      mbist    217.1 to 283.2  245.1 to 311.9  48.6               53.4
+    SS      tap      217.1 to 283.2  245.1 to 311.9  48.6               53.4
+    TT      func     166.0 to 216.6  185.6 to 236.6  34.6               36.2
+    TT      shift    166.0 to 216.6  no clock edge   34.6               36.2
+    TT      capture  166.0 to 216.6  185.6 to 236.6  34.6               36.2
+    TT      mbist    166.0 to 216.6  185.6 to 236.6  34.6               36.2
+    TT      tap      166.0 to 216.6  185.6 to 236.6  34.6               36.2
+    FF      func     137.1 to 179.0  151.9 to 194.3  27.5               27.3
+    FF      shift    137.1 to 179.0  no clock edge   27.5               27.3
+    FF      capture  137.1 to 179.0  151.9 to 194.3  27.5               27.3
+    FF      mbist    137.1 to 179.0  151.9 to 194.3  27.5               27.3
+    FF      tap      137.1 to 179.0  151.9 to 194.3  27.5               27.3
+    ======  =======  ==============  ==============  =================  ================
+
+    Worst slack before / after (ps); absent: no gate before the ECO
+
+    ======  =======  =================  ================  =================  ================  ================  ================  =================  =============
+    Corner  Mode     input setup        input hold        output setup       output hold       enable setup      enable hold       block setup        block hold
+    ======  =======  =================  ================  =================  ================  ================  ================  =================  =============
+    SS      func     +74.6 / +98.8      +115.1 / +87.0    +136.5 / +108.3    +121.8 / +146.5   absent / +201.7   absent / +245.8   +74.6 / +98.8      +24.5 / +25.3
+    SS      shift    +8977.2 / no path  +115.1 / no path  +9025.5 / no path  +209.4 / no path  absent / no path  absent / no path  +4803.8 / +4803.6  +30.3 / +30.3
+    SS      capture  +74.6 / +98.8      +115.1 / +87.0    +136.5 / +108.3    +121.8 / +146.5   absent / +201.7   absent / +245.8   +74.6 / +98.8      +24.5 / +25.3
+    SS      mbist    +88.2 / +111.9     +145.3 / +117.1   +136.5 / +108.3    +121.8 / +146.5   absent / +437.0   absent / +245.8   +88.2 / +108.3     +28.4 / +28.4
+    SS      tap      +74.6 / +98.8      +115.1 / +87.0    +136.5 / +108.3    +121.8 / +146.5   absent / +201.7   absent / +245.8   +74.6 / +98.8      +24.5 / +25.3
+    TT      func     +371.0 / +387.4    +64.8 / +45.2     +436.5 / +416.7    +137.6 / +155.1   absent / +458.1   absent / +171.2   +319.1 / +319.0    +16.8 / +16.8
+    TT      shift    +9260.0 / no path  +64.8 / no path   +9325.5 / no path  +202.5 / no path  absent / no path  absent / no path  +4843.6 / +4843.6  +16.8 / +16.8
+    TT      capture  +371.0 / +387.4    +64.8 / +45.2     +436.5 / +416.7    +137.6 / +155.1   absent / +458.1   absent / +171.2   +319.1 / +319.0    +16.8 / +16.8
+    TT      mbist    +371.0 / +387.4    +82.8 / +63.2     +436.5 / +416.7    +137.6 / +155.1   absent / +625.8   absent / +171.2   +324.1 / +323.3    +16.8 / +16.8
+    TT      tap      +371.0 / +387.4    +64.8 / +45.2     +436.5 / +416.7    +137.6 / +155.1   absent / +458.1   absent / +171.2   +319.1 / +319.0    +16.8 / +16.8
+    FF      func     +509.5 / +521.7    +30.1 / +15.1     +539.0 / +523.9    +88.8 / +102.1    absent / +602.7   absent / +128.3   +371.4 / +371.4    +11.0 / +11.0
+    FF      shift    +9398.5 / no path  +33.9 / no path   +9428.0 / no path  +137.8 / no path  absent / no path  absent / no path  +4866.4 / +4866.4  +11.1 / +11.1
+    FF      capture  +509.5 / +521.7    +30.1 / +15.1     +539.0 / +523.9    +88.8 / +102.1    absent / +602.7   absent / +128.3   +371.4 / +371.4    +11.0 / +11.0
+    FF      mbist    +509.5 / +521.7    +47.2 / +32.5     +539.0 / +523.9    +88.8 / +102.1    absent / +731.2   absent / +128.3   +372.2 / +371.9    +11.0 / +11.0
+    FF      tap      +509.5 / +521.7    +30.1 / +15.1     +539.0 / +523.9    +88.8 / +102.1    absent / +602.7   absent / +128.3   +371.4 / +371.4    +11.0 / +11.0
+    ======  =======  =================  ================  =================  ================  ================  ================  =================  =============
+
+
+1.0 GHz, release 1.2's grade before and the ECO after:
+
+::
+
+    Macro clock pins, 18 a layout (ps)
+
+    ======  =======  ==============  ==============  =================  ================
+    Corner  Mode     Arrival before  Arrival after   Worst slew before  Worst slew after
+    ======  =======  ==============  ==============  =================  ================
+    SS      func     216.3 to 268.9  245.6 to 296.9  47.9               55.1
+    SS      shift    216.3 to 268.9  no clock edge   47.9               55.1
+    SS      capture  216.3 to 268.9  245.6 to 296.9  47.9               55.1
+    SS      mbist    216.3 to 268.9  245.6 to 296.9  47.9               55.1
+    SS      tap      216.3 to 268.9  245.6 to 296.9  47.9               55.1
+    TT      func     160.9 to 201.3  181.5 to 220.7  34.0               37.6
+    TT      shift    160.9 to 201.3  no clock edge   34.0               37.6
+    TT      capture  160.9 to 201.3  181.5 to 220.7  34.0               37.6
+    TT      mbist    160.9 to 201.3  181.5 to 220.7  34.0               37.6
+    TT      tap      160.9 to 201.3  181.5 to 220.7  34.0               37.6
+    FF      func     129.9 to 164.0  145.8 to 178.7  26.9               28.5
+    FF      shift    129.9 to 164.0  no clock edge   26.9               28.5
+    FF      capture  129.9 to 164.0  145.8 to 178.7  26.9               28.5
+    FF      mbist    129.9 to 164.0  145.8 to 178.7  26.9               28.5
+    FF      tap      129.9 to 164.0  145.8 to 178.7  26.9               28.5
+    ======  =======  ==============  ==============  =================  ================
+
+    Worst slack before / after (ps); absent: no gate before the ECO
+
+    ======  =======  =================  ================  =================  ================  ================  ================  =================  =============
+    Corner  Mode     input setup        input hold        output setup       output hold       enable setup      enable hold       block setup        block hold
+    ======  =======  =================  ================  =================  ================  ================  ================  =================  =============
+    SS      func     +150.4 / +148.3    +91.8 / +63.4     +194.1 / +164.6    +153.4 / +178.1   absent / +184.7   absent / +261.9   +97.4 / +97.3      +29.6 / +29.6
+    SS      shift    +9150.5 / no path  +106.6 / no path  +9194.1 / no path  +198.1 / no path  absent / no path  absent / no path  +4645.1 / +4645.1  +29.6 / +29.6
+    SS      capture  +150.4 / +148.3    +91.8 / +63.4     +194.1 / +164.6    +153.4 / +178.1   absent / +184.7   absent / +261.9   +97.4 / +97.3      +29.6 / +29.6
+    SS      mbist    +150.4 / +148.3    +140.1 / +112.5   +194.1 / +164.6    +153.4 / +178.1   absent / +184.7   absent / +263.1   +117.7 / +117.7    +29.6 / +29.6
+    SS      tap      +150.4 / +148.3    +91.8 / +63.4     +194.1 / +164.6    +153.4 / +178.1   absent / +184.7   absent / +261.9   +97.4 / +97.3      +29.6 / +29.6
+    TT      func     +381.0 / +393.8    +49.3 / +30.8     +429.0 / +409.2    +165.2 / +182.4   absent / +384.8   absent / +180.3   +221.1 / +222.0    +17.2 / +17.2
+    TT      shift    +9381.0 / no path  +59.0 / no path   +9441.1 / no path  +194.9 / no path  absent / no path  absent / no path  +4761.3 / +4761.3  +17.2 / +17.2
+    TT      capture  +381.0 / +393.8    +49.3 / +30.8     +429.0 / +409.2    +165.2 / +182.4   absent / +384.8   absent / +180.3   +221.1 / +222.0    +17.2 / +17.2
+    TT      mbist    +395.2 / +396.0    +86.9 / +67.5     +429.0 / +409.2    +165.2 / +182.4   absent / +410.6   absent / +181.3   +236.8 / +238.1    +17.2 / +17.2
+    TT      tap      +381.0 / +393.8    +49.3 / +30.8     +429.0 / +409.2    +165.2 / +182.4   absent / +384.8   absent / +180.3   +221.1 / +222.0    +17.2 / +17.2
+    FF      func     +478.3 / +491.3    +23.4 / +11.3     +484.5 / +469.4    +110.4 / +123.5   absent / +487.9   absent / +135.6   +279.7 / +279.6    +11.0 / +11.0
+    FF      shift    +9478.3 / no path  +31.5 / no path   +9506.9 / no path  +134.4 / no path  absent / no path  absent / no path  +4819.1 / +4819.1  +11.1 / +11.1
+    FF      capture  +478.3 / +491.3    +23.4 / +11.3     +484.5 / +469.4    +110.4 / +123.5   absent / +487.9   absent / +135.6   +279.7 / +279.6    +11.0 / +11.0
+    FF      mbist    +509.9 / +512.8    +51.4 / +36.6     +484.5 / +469.4    +110.4 / +123.5   absent / +527.3   absent / +136.5   +280.9 / +280.6    +11.0 / +11.0
+    FF      tap      +478.3 / +491.3    +23.4 / +11.3     +484.5 / +469.4    +110.4 / +123.5   absent / +487.9   absent / +135.6   +279.7 / +279.6    +11.0 / +11.0
+    ======  =======  =================  ================  =================  ================  ================  ================  =================  =============
+
+The enable of every gate is timed by its clock-gating check in func,
+capture, mbist and tap at each corner, with at least +201.7 ps of setup at
+SS (900 MHz) and +184.7 ps (1.0 GHz).
+
+Shift
+~~~~~
+
+In shift, ``scan_en`` is held at 1 by case analysis and reaches every
+gate's test enable, and the timer passes no rising edge through an ICG
+whose test enable is held at 1 (a remark of the kit's notes in sign-off's
+help). The macro clock pins then have no clock edge, and no path into or
+out of a macro is timed in shift, in this report or in sign-off's timing
+facts: sign-off's shift ``sta.tsv`` of each ECO holds no slack row at a
+macro pin, where release 1.2's shift run timed them (at least +33.9 ps of
+macro-input hold at FF at 900 MHz before the ECO). The registers behind
+the RTL's own gates are timed in shift as before.
+
+Nothing in a macro works in shift: its write and read enables are held
+off, so it writes nothing and keeps its read data, and every flop takes
+its scan input. As a stand-in, ``make clock_gate_timing GATE_MODES=shift
+GATE_FREE_SCAN_EN=1`` takes the case analysis off ``scan_en`` and times
+the paths of both its values, a superset of the shift paths, at the
+shift period:
+
+::
+
+    Worst slack in shift with scan_en free (ps)
+
+    ======  =======  ===========  ==========  ============  ===========  ============  ===========
+    Corner  Grade    input setup  input hold  output setup  output hold  enable setup  enable hold
+    ======  =======  ===========  ==========  ============  ===========  ============  ===========
+    SS      900 MHz  +5517.0      +66.1       +8997.3       +146.5       +5486.4       +199.6
+    SS      1.0 GHz  +5535.8      +63.4       +9164.5       +178.1       +5510.6       +237.4
+    TT      900 MHz  +5649.1      +30.1       +9305.7       +155.1       +5620.3       +138.2
+    TT      1.0 GHz  +5662.1      +30.8       +9409.2       +182.4       +5640.9       +172.1
+    FF      900 MHz  +5708.4      +12.3       +9412.9       +102.1       +5696.5       +105.5
+    FF      1.0 GHz  +5711.1      +11.3       +9469.4       +123.5       +5703.6       +135.1
+    ======  =======  ===========  ==========  ============  ===========  ============  ===========
+
+Hold rounds
+-----------
+
+The hold rounds of release 1.1 (``eco/hold_rounds.py``) ran in every mode
+at FF, TT and SS under the ECO's constraints, with a target of 11 ps. The
+flow's timer, on the ECO's own extraction of each round:
+
+::
+
+    ======  =======  ============  =============  ============  =============
+    Corner  Mode     900 MHz hold  900 MHz setup  1.0 GHz hold  1.0 GHz setup
+    ======  =======  ============  =============  ============  =============
+    FF      func     +11.03        +353.15        +11.06        +271.07
+    FF      shift    +11.03        +4835.03       +11.06        +4819.16
+    FF      capture  +11.03        +353.15        +11.06        +271.07
+    FF      mbist    +11.05        +354.60        +11.06        +276.93
+    FF      tap      +11.03        +353.15        +11.06        +271.07
+    TT      func     +16.83        +295.78        +17.26        +221.89
+    TT      shift    +16.83        +4810.74       +17.26        +4760.96
+    TT      capture  +16.83        +294.50        +17.26        +221.89
+    TT      mbist    +16.83        +300.53        +17.26        +232.67
+    TT      tap      +16.83        +295.78        +17.26        +221.89
+    SS      func     +24.60        +90.08         +29.63        +97.34
+    SS      shift    +24.60        +4770.13       +29.63        +4644.38
+    SS      capture  +24.60        +90.08         +29.63        +97.34
+    SS      mbist    +28.33        +100.77        +29.63        +52.68
+    SS      tap      +24.60        +90.08         +29.63        +97.34
+    ======  =======  ============  =============  ============  =============
