@@ -32,6 +32,7 @@ proc input_net {inst} {
 }
 
 # The scan enable reaches the gates from the nearest net of its buffer tree.
+# The tree is traced through every buffer, delay cells included.
 proc scan_enable_nets {block} {
   set nets {}
   set queue [list [[$block findBTerm scan_en] getNet]]
@@ -52,16 +53,42 @@ proc scan_enable_nets {block} {
   return $nets
 }
 
-proc nearest_net {nets x y} {
-  set best ""
+# The candidates are the tree's nets that a BUF cell drives, with the places
+# of their pins in the released database, taken before any gate is added. A
+# net that a hold or delay buffer drives is too weak for more load, and the
+# gates of one bank must not draw the next bank's gates to their own net:
+# measured with the new gates, one HB1xp67 net of the 900 MHz grade took
+# the test enables of five banks and gave 0.72 ns of slew at SS.
+proc scan_enable_points {nets} {
+  set points {}
   foreach net $nets {
+    set driver ""
     foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] ix iy
-      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getMaster]
       }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [$driver getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lappend points [list $net {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  if {[llength $points] == 0} {
+    error "no net of the scan enable tree is driven by a BUF cell"
+  }
+  return $points
+}
+
+proc nearest_net {points x y} {
+  set best ""
+  foreach point $points {
+    lassign $point net ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
     }
   }
   return $best
@@ -79,7 +106,7 @@ foreach inst [$block getInsts] {
     lappend locked [$inst getName]
   }
 }
-set scan_nets [scan_enable_nets $block]
+set scan_points [scan_enable_points [scan_enable_nets $block]]
 set dbu [$block getDbUnitsPerMicron]
 set offset [expr {round($::env(CG_GATE_OFFSET) * $dbu)}]
 set touched {}
@@ -106,7 +133,7 @@ foreach macro [lsort [lmap inst [$block getInsts] {
   }
   lappend touched $feed
 
-  set scan_net [nearest_net $scan_nets $x $y]
+  set scan_net [nearest_net $scan_points $x $y]
   lappend touched $scan_net
   foreach {pin enable_pin gate_name} {wclk wen_in u_write_gate rclk ren_in u_read_gate} {
     # The enable is taken at the macro pin, from its last buffer. Taken
