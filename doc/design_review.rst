@@ -379,3 +379,28 @@ the Design plan and the released design's files and figures.
        to the bound. The ECO's configuration bounds full-drain power to
        1.02 times the released figure.
      - ``make signoff`` of release 1.3, both power figures of both grades
+
+One more fault was found by the record run of release 1.3, after the ECO
+was built, and is listed in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 32 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - **Test enables on a delay cell's net.** The gate script joined each
+       bank's test enables to the nearest net of the ``scan_en`` tree,
+       measured with the earlier banks' new gates already on their nets,
+       so the banks drew one another onto one net. At 900 MHz five banks
+       went to a net that an HB1xp67 of the hold repair drives, and the
+       test enables reached 0.72 ns of slew at SS against 0.32 ns.
+     - serious
+     - The script measures on the released database's pins and takes only
+       nets that a BUF cell drives. Each bank then takes its own nearby
+       leaf net; the worst test enable reads 247 ps at SS. The 1.0 GHz
+       grade's choice and layout are unchanged.
+     - sign-off's ``electrical`` check of both ECO configurations in the
+       release run; run record Release 1.3 clock gates

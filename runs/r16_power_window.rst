@@ -24,7 +24,42 @@ its ECO. Each configuration was judged with ``--record`` in a clean
 checkout of the same commit with a copy of those folders, each run with its
 own ``--out``:
 
-RUNS_TABLE
+=====================  ==============================  =====================  =========
+Configuration          Database                        Checks run             Time
+=====================  ==============================  =====================  =========
+``uoq`` (1.0)          ``build/pnr/final``             power, ir              13 min 48 s
+``uoq-eco`` (1.1)      ``build/eco/final``             power, ir              11 min 59 s
+``uoq-1000`` (1.2)     ``build/g1000/eco/final``       power, ir              10 min 50 s
+=====================  ==============================  =====================  =========
+
+Each ran ``signoff run signoff/NAME.toml --record --only power,ir -j 2``,
+which renews only the figures of those checks in ``runs/signoff.csv``.
+Only the power and IR checks read the window; every other check reads the
+same database and constraints as at its release and was not run again.
+Whole runs of all three were started first, beside the record run of
+release 1.3, and none finished: two were killed when the machine ran out
+of memory, and the others were stopped to leave room for the record and
+release runs.
+Each had passed every check that it reached (release 1.1: lock, rebuilt,
+design, structure, frozen, lvs, crossings; release 1.0 and the grade
+likewise up to their timing checks), and none of those reads the window.
+
+Verdicts: power 4 of 4 and ir 2 of 2 items passed in each, so the three
+released configurations meet the specification's limits at full drain.
+Sign-off reports::
+
+    uoq:      PASS  power  4 of 4 items passed, 569 s
+                    note: activity is counted from 634.4 to 1346.1 ns of the run's 1459.5
+              PASS  ir     2 of 2 items passed, 822 s
+              figures: power_mw=74.885
+    uoq-eco:  PASS  power  4 of 4 items passed, 464 s
+                    note: activity is counted from 634.4 to 1346.1 ns of the run's 1459.5
+              PASS  ir     2 of 2 items passed, 711 s
+              figures: power_mw=74.931
+    uoq-1000: PASS  power  4 of 4 items passed, 433 s
+                    note: activity is counted from 574.5 to 1214.5 ns of the run's 1316.5
+              PASS  ir     2 of 2 items passed, 645 s
+              figures: power_mw=82.486
 
 The whole-run averages come from sign-off's power check alone, in the
 measurement configuration ``signoff/uoq_average_power.toml``: those of
@@ -45,11 +80,48 @@ whole-run rows have no IR drop, since the measurement runs only power;
 the drop that releases 1.0 to 1.2 were signed off with on the whole run
 is given below the table.
 
-POWER_TABLE
+::
 
-IR_TEXT
+    =========  ==========  ========  ========  =============  ================  ========  ==========  ==========  ==========
+    Database   Window      Total mW  Clock mW  Sequential mW  Combinational mW  Macro mW  Leakage mW  VDD drop %  VSS drop %
+    =========  ==========  ========  ========  =============  ================  ========  ==========  ==========  ==========
+    1.0        whole run   72.11     3.64      10.21          13.21             45.06     1.21        not run     not run
+    1.0        bank phase  74.89     3.89      11.01          14.62             45.36     1.21        1.932       1.910
+    1.1        whole run   72.16     3.64      10.21          13.25             45.06     1.21        not run     not run
+    1.1        bank phase  74.93     3.89      11.01          14.67             45.36     1.21        1.932       1.911
+    1.2 grade  whole run   79.56     4.17      11.02          14.47             49.90     1.22        not run     not run
+    1.2 grade  bank phase  82.49     4.45      11.90          15.95             50.19     1.22        2.082       1.954
+    =========  ==========  ========  ========  =============  ================  ========  ==========  ==========  ==========
+
+The groups add up to the total; leakage is counted within them and given
+apart. Over the bank phase the register files draw almost what they draw
+over the whole run (45.36 against 45.06 mW at 900 MHz), since their
+clock pins take every edge in every phase; the rest of the block draws
+about 2.5 mW (900 MHz) and 2.6 mW (1.0 GHz) more, because the queue moves
+eight micro-ops a cycle through the banks in that phase.
+
+Releases 1.0 and 1.1 were signed off with a static drop of 1.89% on VDD
+and 1.87% on VSS over the whole run, and the 1.0 GHz grade with 2.01% and
+1.93% (run records Release 1.0, Hold ECO of release 1.1 and 1.0 GHz grade,
+first layout). At full drain the drop is 1.93% and 1.91% (1.0 and 1.1)
+and 2.08% and 1.95% (the grade), against 2.4%. The bank phase of the
+1.0 GHz grade is 640 ns long (574.5 to 1214.5 ns) and that of 900 MHz
+711.7 ns (634.4 to 1346.1 ns), about 640 cycles in each.
 
 Released configurations at full drain
 -------------------------------------
 
-VERDICT_TEXT
+None fails. Full-drain power is 3.8% (1.0 and 1.1) and 3.7% (the grade)
+above the whole-run average, and the drop stays at least 0.31 points
+under the limit. The figures equal the full-drain power that the plan of
+release 1.3 named (74.93 and 82.49 mW), which came from earlier trial
+runs on the same rebuilt databases. Release 1.3's ECO configurations
+bound their full-drain power to 1.02 times these: 76.42 mW at 900 MHz and
+84.13 mW at 1.0 GHz.
+
+The whole-run average of release 1.0 (72.110 mW) and of release 1.1
+(72.155 mW) and the grade (79.561 mW) equal the power that each was
+signed off with (``runs/signoff.csv`` before this record: 72.1101,
+72.1551 and 79.5613 mW), which shows that the measurement configuration
+measures as the released configurations did and that the rebuilt
+databases draw what the released ones drew.

@@ -347,10 +347,13 @@ gate's test enable, and the timer passes no rising edge through an ICG
 whose test enable is held at 1 (a remark of the kit's notes in sign-off's
 help). The macro clock pins then have no clock edge, and no path into or
 out of a macro is timed in shift, in this report or in sign-off's timing
-facts: sign-off's shift ``sta.tsv`` of each ECO holds no slack row at a
-macro pin, where release 1.2's shift run timed them (at least +33.9 ps of
-macro-input hold at FF at 900 MHz before the ECO). The registers behind
-the RTL's own gates are timed in shift as before.
+facts. In the record run's ``timing/MODE/FF/sta.tsv`` of each ECO
+configuration, func holds 1,422 slack rows that end at a macro pin and
+shift none, and shift has 16,310 less 15,606 (900 MHz) and 16,310 less
+15,604 (1.0 GHz) fewer hold endpoints than func, about the 711 macro
+inputs. Before the ECO this report timed the macros in shift (at least
++33.9 ps of macro-input hold at FF at 900 MHz). The registers behind the
+RTL's own gates are timed in shift as in func.
 
 Nothing in a macro works in shift: its write and read enables are held
 off, so it writes nothing and keeps its read data, and every flop takes
@@ -402,3 +405,119 @@ flow's timer, on the ECO's own extraction of each round:
     SS      mbist    +28.33        +100.77        +29.63        +52.68
     SS      tap      +24.60        +90.08         +29.63        +97.34
     ======  =======  ============  =============  ============  =============
+
+Test-enable slew of the record run
+----------------------------------
+
+The record run's sign-off of the 900 MHz ECO failed one check,
+``electrical``: the test enables of all eighteen gates were over the
+0.32 ns slew limit in every mode at every corner, worst 0.7208 ns at SS,
+0.4846 ns at TT and 0.3624 ns at FF (``u_bank7.u_read_gate.u_icg/SE``).
+The gate script joined each bank's test enables to the net of the
+``scan_en`` tree with the nearest pin, but it measured that distance with
+the gates of the banks before it already on their nets. Bank 0 chose a
+leaf net, and each later bank then found the previous bank's gates
+nearest: banks 0 to 3 went to the leaf ``scan_enable_chain16_leaf1_out``
+and banks 4 to 8 to ``net6490``, which an HB1xp67 delay cell of the hold
+repair drives to seven memory-BIST flops. Ten test enables 25 to 70 um
+away took that net to 0.72 ns and its seven flops' scan enables to
+0.7155 ns. The 1.0 GHz grade's choice ran the same way, onto three leaf
+nets driven by BUFx6f, BUFx10 and BUFx12f cells, and passed.
+
+``eco/clock_gates.tcl`` now measures the distance on the released
+database's pins before any gate is added, and takes only nets that a BUF
+cell drives. On a working build of the fix, the 1.0 GHz grade's
+``gates.def`` equals that of the record run byte for byte (sha256
+ead0e10f...), and at 900 MHz each bank takes its own nearby leaf net
+(``scan_enable_chain16_leaf1_out``, ``..._chain16_leaf7_out``,
+``..._chain17_leaf1_out``, ``scan_enable_chain12_trunk``,
+``..._chain9_leaf4_out``, ``..._chain16_leaf2_out`` for banks 5 to 7 and
+``..._chain15_leaf6_out``). The timer of sign-off, at SS on the working
+build's extracted layout, then reads at most 247.0 ps at a test enable
+(banks 5 to 7) and reports no slew violation, where the record run's
+layout read 720.8 ps. The release run of release 1.3 builds and judges
+the fix (run record Release 1.3).
+
+Power
+-----
+
+Sign-off's power check at TT on the workload, full drain from the record
+run's ECO configurations and the whole run from ``make signoff``'s
+average-power measurement, by ``scripts/power_table.py``. The 900 MHz
+full-drain row is from the record run's layout, whose test enables were
+joined to other nets than in the release; they are static in the
+workload.
+
+::
+
+    ===========  ==========  ========  ========  =============  ================  ========  ==========  ==========  ==========
+    Database     Window      Total mW  Clock mW  Sequential mW  Combinational mW  Macro mW  Leakage mW  VDD drop %  VSS drop %
+    ===========  ==========  ========  ========  =============  ================  ========  ==========  ==========  ==========
+    1.1          bank phase  74.93     3.89      11.01          14.67             45.36     1.21        1.932       1.911
+    1.3 900 MHz  bank phase  74.75     3.94      11.02          14.67             45.12     1.21        1.880       1.907
+    1.1          whole run   72.16     3.64      10.21          13.25             45.06     1.21        not run     not run
+    1.3 900 MHz  whole run   51.79     3.59      10.21          13.25             24.74     1.21        not run     not run
+    1.2 grade    bank phase  82.49     4.45      11.90          15.95             50.19     1.22        2.082       1.954
+    1.3 1.0 GHz  bank phase  82.29     4.51      11.91          15.95             49.92     1.22        1.996       1.950
+    1.2 grade    whole run   79.56     4.17      11.02          14.47             49.90     1.22        not run     not run
+    1.3 1.0 GHz  whole run   56.84     4.12      11.02          14.47             27.23     1.22        not run     not run
+    ===========  ==========  ========  ========  =============  ================  ========  ==========  ==========  ==========
+
+Full drain falls a little instead of rising by the gates' own power
+(74.75 against 74.93 mW, 82.29 against 82.49 mW): in the bank phase the
+enables are low in a few cycles, and the macros draw 45.12 against 45.36
+and 49.92 against 50.19 mW, while the clock group rises by 0.05 and
+0.06 mW for the gates. Both are within the bound of 1.02 times the
+released figure. The whole-run average falls by 28.2% and 28.6%
+(``scripts/check_average_power.py``)::
+
+    PASS check_average_power: uoq-average-cg-900 51.79 mW against uoq-average-released-900 72.16 mW, 28.2% lower, limit 57.70 mW (at most 57.70 mW and 0.80 of the released)
+    PASS check_average_power: uoq-average-cg-1000 56.84 mW against uoq-average-released-1000 79.56 mW, 28.6% lower, limit 63.60 mW (at most 63.60 mW and 0.80 of the released)
+
+Verification
+------------
+
+From the record run, on the patched RTL and model of ``build/cg_src`` and
+each ECO netlist:
+
+- The locked bench's twelve runs (``bench`` 17 of 17 items) pass in both
+  ECO configurations, with the gated-clock bench as extra bench.
+  Coverage: 99.6% of lines and 95.0% of branches by the design's own
+  bench. Mutants: 93.3% of all and 95.0% of control mutants killed by the
+  design's own bench; the three survivors are those of releases 1.0 to
+  1.2, which ``make mutant-proofs`` proves equivalent.
+- Gate-level simulation (``gatesim`` 24 of 24) passes on each ECO
+  netlist.
+- The ECO netlists are equivalent to the patched RTL's synthesis
+  (``make cg_equiv``; the checker's verdict EQUIVALENT, exit 0, for each
+  grade), and sign-off's ``equiv`` passed.
+- The own checks pass on each ECO netlist: scan shift through all 24
+  chains (289 to 290 flops, 17 and 15 lockup latches), four-state reset,
+  gate-level BIST through the TAP with faults, SLVT share (1.28% of 45,298
+  cells, 2.01% of 46,156) and the drop at 1.25 times scan-shift power
+  (0.69% VDD and 0.74% VSS at 900 MHz, 0.69% and 0.73% at 1.0 GHz).
+- ``make cg_check_views`` held each ECO's views to its layout and passed.
+
+Sign-off reports of the record run
+----------------------------------
+
+1.0 GHz (``signoff/uoq_cg_1000.toml``)::
+
+    PASS  frozen       7 of 7 items passed, 588 s
+    PASS  electrical   31 of 31 items passed, 2794 s
+    PASS  slack        117 of 117 items passed, 2804 s
+    PASS  power        4 of 4 items passed, 3006 s
+            note: activity is counted from 574.5 to 1214.5 ns of the run's 1316.5
+    PASS  ir           2 of 2 items passed, 3237 s
+    PASS  sdc          49 of 49 items passed, 7666 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS uoq-cg-1000: 30 passed; not applicable: antenna, levels, faults, record
+
+900 MHz (``signoff/uoq_cg.toml``), run again alone in a copy of the
+record run's build after the first run was killed for memory::
+
+    PASS  frozen       7 of 7 items passed, 394 s
+    FAIL  electrical   16 of 31 items passed, 2243 s
+            fail slew/func/SS: 18 pins over; worst u_bank7.u_read_gate.u_icg/SE 0.7208 ns (at most 0.32), u_bank7.u_write_gate.u_icg/SE 0.7208 ns (at most 0.32)
+    PASS  slack        117 of 117 items passed, 2252 s
+    SIGNOFF FAIL uoq-cg (not signed off): 29 passed; failed: electrical; not applicable: antenna, levels, faults, record

@@ -8,18 +8,45 @@ eight micro-ops to rename. The 600-bit fill bus of the fetch unit crosses the
 block in two register stages. The block is flat, in ASAP7, at 900 MHz, with
 scan, memory BIST through an IEEE 1149.1 TAP and APB registers. A 1.0 GHz
 grade of the same block has the same outline, pins and top supply straps.
+From release 1.3 on, the two clocks of each register file are gated by its
+port enables.
 
 ![Routed block by unit](runs/layout.png)
 
-The routed block, 170.154 x 100.44 um, drawn by `make readme_picture` from
-the release layout. Standard cells are coloured by unit: the fill-bus
-stages (orange) in their regions at the west and east edges, the queue
-datapath (blue), the bank wrappers (green) between the nine register files
-(grey, numbered by bank), and control and test logic (purple) by the APB
-ports. Ports are ticks outside the die edge: the fill bus enters on the
+The routed block of release 1.3 at 900 MHz, 170.154 x 100.44 um, drawn by
+`make cg_picture` from the record run's layout (`runs/r17_layout.png`). Standard cells are coloured by unit:
+the fill-bus stages (orange) in their regions at the west and east edges,
+the queue datapath (blue), the bank wrappers (green) between the nine
+register files (grey, numbered by bank), and control and test logic
+(purple) by the APB ports. The eighteen register-file clock gates of
+release 1.3 are the red squares at the north end of each macro's pin
+channel. Ports are ticks outside the die edge: the fill bus enters on the
 west and leaves on the east, decode is on the north and rename on the
 south. The supply grid and the signal wires are not drawn. The 1.0 GHz
-grade is drawn the same way in `runs/r14_layout.png`.
+grade of release 1.2 is drawn the same way in `runs/r14_layout.png`.
+
+**Release 1.3: register-file clock gates on both grades.** Release 1.3
+gates `wclk` of each register file by the write enable at its `wen_in` and
+`rclk` by the read enable at its `ren_in`, with `scan_en` as test enable,
+as an ECO on each grade's released database: release 1.1 at 900 MHz and
+release 1.2's grade at 1.0 GHz. Eighteen ICGx5 gates go into free sites of
+the macros' pin channels behind each macro's clock buffer; the changed
+nets are routed again, hold and setup are repaired and timed in every mode
+at every corner, and fill, extraction, GDS and views follow (`eco/`,
+`make cg_layout`). The RTL and the register-file model change only by
+patches that make applies to copies (`eco/clock_gating_rtl.patch`,
+`eco/clock_gating_model.patch`). Each grade's ECO has its own sign-off
+configuration with that grade's limits and a frozen check against the
+released DEF (`signoff/uoq_cg.toml`, `signoff/uoq_cg_1000.toml`). Average
+power over the whole workload run falls by 28%, from 72.16 to 51.79 mW at
+900 MHz and from 79.56 to 56.84 mW at 1.0 GHz, while full-drain power
+stays within 1.02 times the release's (`runs/r17_clock_gates.rst`).
+`make signoff` builds and judges release 1.3 of both grades, and
+`make signoff_1_2` judges release 1.2 as it was released.
+The record run of commit 5621251 gave SIGNOFF PASS on the 1.0 GHz grade's
+ECO; on the 900 MHz ECO it failed only the slew of the gates' test
+enables, which commit 6122c1e mends. The release run is made from commit
+217e8c3 (`runs/r18_release_1_3.rst`).
 
 **Release 1.2, commit e5f268d: both grades signed off.** Release 1.2 adds a
 1.0 GHz grade of the block in the same outline, with the same pins and the
@@ -28,61 +55,75 @@ views without a change to the chip floorplan or bumps. The grade is a build
 variant (`make GRADE=1000`, settings in `flow/grade_1000.mk`, constraints in
 `constraints/uoq_1000`) of the frozen RTL, with its own sign-off
 configuration `signoff/uoq_1000.toml`. Its hold repair after detailed
-routing is part of its flow. `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of commit e5f268d built both grades side by side and gave
-SIGNOFF PASS (31 checks) on each configuration under the release bars,
-with every own check passing on each grade's netlist, and rebuilt
-releases 1.0 and 1.1 byte for byte (`runs/r15_release_1_2.rst`). Commits
-after e5f268d change only documents and run records.
+routing is part of its flow. `make signoff_1_2` builds and judges it as it
+was released (`runs/r15_release_1_2.rst`).
 
 **Release 1.1, commit eb6d039: signed off.** The 900 MHz grade. Release
 1.1 adds 277 hold buffers to the finished 1.0 database as an ECO (`eco/`,
 `make hold_eco`), so that the block keeps at least 10 ps of hold slack for
 chip-level timing, and is judged by `signoff/uoq_eco.toml`
-(`runs/r12_hold_eco.rst`). Release 1.2 rebuilds it unchanged.
+(`runs/r12_hold_eco.rst`). Release 1.2 rebuilt it byte for byte, and
+release 1.3 rebuilds it from the same scripts with the same figures.
 
 **Release 1.0, commit aadf6cf: signed off.** `make signoff_1_0` rebuilds
 it and judges it with its own configuration `signoff/uoq.toml`
 (`runs/r11_release.rst`). Its RTL, constraints, flow scripts and settings
-are unchanged in 1.1 and 1.2, and `make` rebuilds its database byte for
-byte. RTL is frozen at commit 264d224 (one comment corrected since), and
-the outline is fixed at a die of 170.154 x 100.44 um (17,090 um2).
+are unchanged since, and `make` rebuilds its database from them. RTL is
+frozen at commit 264d224 (one comment corrected since), and the outline is
+fixed at a die of 170.154 x 100.44 um (17,090 um2). Release 1.3 changes
+the RTL only by a patch applied to a copy (`eco/clock_gating_rtl.patch`).
+
+**Power window.** Releases 1.0 to 1.2 were signed off with power and IR
+drop averaged over the whole workload run. The specification's limits now
+judge them at full drain, the bench's bank phase. Judged again on their
+rebuilt databases, all three pass at full drain: 74.93 mW (1.0 and 1.1,
+1.93% drop) and 82.49 mW (the 1.0 GHz grade, 2.08% drop) against the
+2.4% limit (`runs/r16_power_window.rst`). The whole-run average stays a
+figure of its own.
 
 ## Targets and results
 
-Figures of both grades are from that release run of commit e5f268d (`runs/r15_release_1_2.rst`,
-`runs/signoff.csv`). The 900 MHz figures equal those of release 1.1, whose
-final DEF release 1.2 rebuilds byte for byte. The project's own checks ran
-on each grade's final netlist.
+Figures of release 1.3 are from its record run of commit 5621251
+(`runs/r17_clock_gates.rst`, `runs/signoff.csv`); the 900 MHz ECO's
+layout of that run had its test enables on other nets than the release
+(`runs/r17_clock_gates.rst`). Those of 1.1 and 1.2 are from their release runs, except
+full-drain power and IR drop (`runs/r16_power_window.rst`). The project's
+own checks ran on each grade's final netlist.
 
-| Target | Required | 900 MHz (release 1.1) | 1.0 GHz grade | State |
-|---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, all five modes | setup slack >= 0 | +0.106 ns at 1.111 ns | +0.097 ns at 1.000 ns | met |
-| Setup at TT and FF | >= 0 | +0.319 ns TT, +0.371 ns FF | +0.221 ns TT, +0.280 ns FF | met |
-| Hold, all five modes at SS, TT and FF | >= 10 ps for chip-level timing | +11.0 ps FF, +16.8 ps TT, +24.5 ps SS | +11.0 ps FF, +17.2 ps TT, +29.6 ps SS | met |
-| Sustained rate | 8.0 micro-ops a cycle | 8.0 (`+test=workload`) | 8.0 | met |
-| Empty-queue latency | at most 5 cycles | 5 (`+test=latency`) | 5 | met |
-| Size | about 48,000 instances (estimate); the sign-off limits cap synthesis at 66,000 cells | 45,280 placed (94%), 32,798 cells at synthesis | 46,129 placed (96%), 32,840 cells at synthesis | met; WINDOW_DEPTH 24, neither padded nor cut, see `doc/plan.rst` |
-| SLVT share | at most 28% | 1.28% | 2.01% | met |
-| Outline and pins | die 170.154 x 100.44 um; the grade keeps 1.1's pins, pin order and M8/M9 straps | 17,090 um2 | same; frozen check finds no change | met |
-| Scan | 24 chains within two flops | 289 or 290 flops, 17 lockup latches; shift simulation passes | 289 or 290 flops, 15 lockup latches; shift simulation passes | met |
-| Memory BIST | March C- on nine macros through the TAP, with and without faults | bench and gate-level BIST pass | gate-level BIST passes on the grade's netlist | met |
-| Reset | no control output unknown after reset | four-state check passes | passes | met |
-| Static IR drop | 2.4% at workload power | 1.89% VDD, 1.87% VSS at 72.2 mW | 2.01% VDD, 1.93% VSS at 79.6 mW | met |
-| IR drop at 1.25 times scan-shift power | 3% | 0.69% VDD, 0.74% VSS | 0.69% VDD, 0.73% VSS | met |
-| DRC, LVS, routing, antennas | clean | clean; the kit has no antenna rules | clean | met |
-| Slew, capacitance, fanout, clocks, constraints | within limits | pass | pass | met |
-| Equivalence with synthesis and RTL | proved | proved | proved | met |
-| Bench, coverage, mutants | pass | pass; three survivors proved equivalent (`make mutant-proofs`) | pass, at `+period_ns=1.0` with the same twelve runs | met |
-| Hand-off views | agree with the layout | `make check-views` passes | passes | met |
-| Global route over the 25% reserve | reported | 4,152 tracks on 3,531 edges | 3,439 tracks on 3,296 edges | reported |
+| Target | Required | 900 MHz, 1.1 | 900 MHz, 1.3 | 1.0 GHz, 1.2 | 1.0 GHz, 1.3 | State |
+|---|---|---|---|---|---|---|
+| Core clock at SS 0.63 V 100 C, all five modes | setup slack >= 0 | +0.106 ns at 1.111 ns | +0.099 ns at 1.111 ns | +0.097 ns at 1.000 ns | +0.097 ns at 1.000 ns | met |
+| Setup at TT and FF | >= 0 | +0.319 ns TT, +0.371 ns FF | +0.334 ns TT, +0.392 ns FF | +0.221 ns TT, +0.280 ns FF | +0.222 ns TT, +0.280 ns FF | met |
+| Hold, all five modes at SS, TT and FF | >= 10 ps for chip-level timing | +11.0 ps FF, +16.8 ps TT, +24.5 ps SS | +11.0 ps FF, +16.8 ps TT, +25.3 ps SS | +11.0 ps FF, +17.2 ps TT, +29.6 ps SS | +11.0 ps FF, +17.2 ps TT, +29.6 ps SS | met |
+| Sustained rate | 8.0 micro-ops a cycle | 8.0 (`+test=workload`) | 8.0 | 8.0 | 8.0 | met |
+| Empty-queue latency | at most 5 cycles | 5 (`+test=latency`) | 5 | 5 | 5 | met |
+| Size | about 48,000 instances (estimate); the sign-off limits cap synthesis at 66,000 cells | 45,280 placed (94%), 32,798 cells at synthesis | 45,298 placed (94%), 32,803 cells at synthesis | 46,129 placed (96%), 32,840 cells at synthesis | 46,156 placed (96%), 32,883 cells at synthesis | met; WINDOW_DEPTH 24, neither padded nor cut, see `doc/plan.rst` |
+| SLVT share | at most 28% | 1.28% | 1.28% | 2.01% | 2.01% | met |
+| Outline and pins | die 170.154 x 100.44 um; later releases keep 1.1's pins, pin order and M8/M9 straps | 17,090 um2 | frozen check against 1.1: no change to pins, order, outline, placement, M8, V8, M9 | frozen check against 1.1: no change | frozen check against 1.2's grade: no change | met |
+| Scan | 24 chains within two flops | 289 or 290 flops, 17 lockup latches; shift simulation passes | same chains; passes | 289 or 290 flops, 15 lockup latches; passes | same chains; passes | met |
+| Memory BIST | March C- on nine macros through the TAP, with and without faults | bench and gate-level BIST pass | gate-level BIST passes | passes | passes | met |
+| Reset | no control output unknown after reset | four-state check passes | passes | passes | passes | met |
+| Full-drain power (bank phase) | reported; release 1.3 at most 1.02 times the grade's re-judged release | 74.93 mW | 74.75 mW (at most 76.42) | 82.49 mW | 82.29 mW (at most 84.13) | met |
+| Average power, whole workload run | reported; release 1.3 at least 20% below the grade's release | 72.16 mW | 51.79 mW, 28.2% lower (at most 57.7) | 79.56 mW | 56.84 mW, 28.6% lower (at most 63.6) | met |
+| Static IR drop at full drain | 2.4% | 1.93% VDD, 1.91% VSS | 1.88% VDD, 1.91% VSS | 2.08% VDD, 1.95% VSS | 2.00% VDD, 1.95% VSS | met |
+| IR drop at 1.25 times scan-shift power | 3% | 0.69% VDD, 0.74% VSS | 0.69% VDD, 0.74% VSS | 0.69% VDD, 0.73% VSS | 0.69% VDD, 0.73% VSS | met |
+| DRC, LVS, routing, antennas | clean | clean; the kit has no antenna rules | clean | clean | clean | met |
+| Slew, capacitance, fanout, clocks, constraints | within limits; macro clock pins within 60 ps slew | pass | record run: the gates' test enables at 0.72 ns of slew at SS (limit 0.32), mended by 6122c1e; macro clock pins at most 36.2 ps at TT, 53.4 ps at SS | pass | pass; macro clock pins at most 37.6 ps at TT, 55.1 ps at SS | 900 MHz judged again in the release run |
+| Equivalence with synthesis and RTL | proved | proved | proved against the patched RTL | proved | proved against the patched RTL | met |
+| Bench, coverage, mutants | pass | pass; three survivors proved equivalent (`make mutant-proofs`) | pass on the patched RTL and model, same three survivors | pass, at `+period_ns=1.0` | pass on the patched RTL and model | met |
+| Hand-off views | agree with the layout | `make check-views` passes | passes (`make cg_check_views`) | passes | passes | met |
+| Global route over the 25% reserve | reported | 4,152 tracks on 3,531 edges | the release's route; only the changed nets rerouted | 3,439 tracks on 3,296 edges | the release's route; only the changed nets rerouted | reported |
 
-Power, IR drop and the paths into and out of the macros rest on the
-register file's typical-only Liberty view and are estimates. The 1.0 GHz
-grade derates the macro at SS and FF by the kit's own corner spread
-(`doc/plan.rst`, 1.0 GHz grade); the 900 MHz grade carries the 10% derate
-only, and with the grade's derates release 1.1 would keep +74.6 ps of
-setup at SS (`runs/r13_paths_at_1ghz.rst`).
+The 1.1 and 1.2 columns are from their release runs, except full-drain
+power and IR drop, which are from their re-judgement under the window
+(`runs/r16_power_window.rst`). Power, IR drop and the paths into and out
+of the register files rest on the register file's typical-only Liberty
+view and are estimates; the macro power, 45.1 of the 72.2 mW average of
+release 1.1 and 24.7 of the 51.8 mW of release 1.3, is the largest part
+of each power figure. The 1.0 GHz grade and both grades' ECOs derate the
+macro at SS and FF by the kit's own corner spread (`doc/plan.rst`, 1.0 GHz
+grade); release 1.1 carries the 10% derate only, and with the grade's
+derates it would keep +74.6 ps of setup at SS (`runs/r13_paths_at_1ghz.rst`).
 
 ## Open items
 
@@ -91,19 +132,39 @@ setup at SS (`runs/r13_paths_at_1ghz.rst`).
 - The global router exceeds its 25% reserve by 4,152 tracks on 3,531 gcell
   edges at 900 MHz and by 3,439 tracks on 3,296 edges in the 1.0 GHz grade,
   none short of real tracks; detailed routing ends clean in both
-  (`runs/r08_static_drop_grid.rst`, `runs/r14_grade_1000.rst`).
+  (`runs/r08_static_drop_grid.rst`, `runs/r14_grade_1000.rst`). The clock
+  gates' ECO reroutes only the nets it changes.
 - The timing models differ from the timer on the routed database by up to
   7.7 ps on the safe side and 3.1 ps on the other at 900 MHz, and 6.7 ps and
-  3.5 ps in the 1.0 GHz grade, within the bars of `make check-views`.
+  3.5 ps in the 1.0 GHz grade, within the bars of `make check-views`; the
+  ECOs' views pass the same bars.
+- In shift, `scan_en` holds each clock gate's test enable at 1, and the
+  timer passes no clock edge through a gate so held: after the ECO no path
+  into or out of a register file is timed in shift, by the flow's timer or
+  by sign-off, whose timing facts of the shift mode hold no slack at a
+  macro pin. No macro works in shift (its enables are held off and every
+  flop takes its scan input). As a stand-in, `make clock_gate_timing
+  GATE_MODES=shift GATE_FREE_SCAN_EN=1` times a superset of the shift
+  paths with `scan_en` free: at least +12.3 ps (900 MHz) and +11.3 ps
+  (1.0 GHz) of macro-input hold at FF (`runs/r17_clock_gates.rst`).
+- The locked bench cannot see a clock gate whose enable is stuck at 1, since
+  only the macro sees the extra edges. The extra gated-clock bench catches
+  it (`make cg_gate_cases`), but an extra bench does not count at a
+  release, so the release's mutant check would not. A test enable stuck at
+  0 is seen by no bench, since `scan_en` is low in every bench run but the
+  shift check, where the macros are idle.
 - The 10 ps of hold margin is judged on the block alone; no chip-level flat
   timing run has been made.
-- Macro paths are estimates: the register file has a typical view only.
-  The 1.0 GHz grade derates it by the kit's corner spread, which rests on
-  the kit's cells and not on a characterized macro.
+- Macro paths and macro power are estimates: the register file has a
+  typical view only. The 1.0 GHz grade and the ECOs derate it by the kit's
+  corner spread, which rests on the kit's cells and not on a characterized
+  macro.
 - The scan shift check judges each chain's length and inversion, not its
   flops' order; `make check-views` traces the order (`tests/README.rst`).
 - Unknown BIST reads are flagged only in four-state simulation.
 - The BIST pattern has not been run on a tester.
+- CI has not been timed on an idle machine. Its last run took 19 min 31 s
+  with a sign-off run of four jobs on the machine (see Building).
 
 ## Building
 
@@ -145,16 +206,21 @@ content of one of its inputs changes, not its date.
 | `make readme_picture` | the picture above |
 | `make ci` | the test command of continuous integration (`.ci/run`) |
 
-`make ci` runs `signoff run signoff/uoq.toml --only
-lock,design,bench,mutants,coverage`, synthesis, the flow through global
-placement and chain stitch, the floorplan and scan rule check, equivalence of
-the stitched netlist with the RTL, and `signoff run --early` on the stitched
-DEF, then synthesis, the flow through chain stitch, the rule check,
-equivalence and `signoff run signoff/uoq_1000.toml --early` for the 1.0 GHz
-grade. It passed on clean clones with an empty home folder, in 21 min 42 s
-at commit 234ffa9 and 43 min 10 s at commit dcb9287, each time beside a
-release build that shared the machine; it was not timed on an idle machine
-in release 1.2 (`runs/r15_release_1_2.rst`).
+`make ci` runs three parts side by side, which share no file: `signoff run
+signoff/uoq.toml --only lock,design,bench,mutants,coverage` and, on the
+patched RTL and model of release 1.3, `signoff run signoff/uoq_cg.toml
+--only design,bench`; for the 900 MHz grade synthesis, the flow through
+global placement and chain stitch, the floorplan and scan rule check,
+equivalence of the stitched netlist with the RTL and `signoff run --early`
+on the stitched DEF; and the same for the 1.0 GHz grade with
+`signoff/uoq_1000.toml`. The ECO's layout and the patched netlist's
+equivalence are left to `make signoff`, since they need each grade's
+finished release database, which CI does not build. CI passed on clean
+clones with an empty home folder: in 19 min 31 s at commit 432cbf8, with
+a sign-off run of four jobs and two power runs of two jobs on the
+machine, and in 69 min 49 s at commit 9fc3f47 at lowest priority beside
+the record build of release 1.3 (`runs/r18_release_1_3.rst`). It has not
+been timed on an idle machine.
 
 ### Hand-off views
 
@@ -170,6 +236,9 @@ and `uoq_FF.lib` with the ports' setup, hold and clock-to-output against
 (`uoq_func.sdc`, `uoq_shift.sdc`, `uoq_capture.sdc`, `uoq_mbist.sdc`,
 `uoq_tap.sdc`) as the timer writes them; and the chain order
 `uoq_scan_chains.txt` with its STIL description `uoq_scan.stil`.
+`make cg_views` (with `GRADE=1000` for the grade) writes the views of
+release 1.3 under `build/cg/views` and `build/g1000/cg/views`, with the
+same files and names.
 
 ## Layout of the repository
 
