@@ -10,14 +10,17 @@ r06_frozen_signoff,c533f82,signoff,24,44746,0.165,0,0.005,5581,0,6134.1,frozen o
 r07_wide_top_straps,9b9b7e0,detailed route (stopped),24,,,,,,25,,M8 and M9 straps 2.0 um at 5.6 um; router left 25 violations; not kept
 r08_static_drop_grid,f7f04c3,global route,24,,,,,4152,0,,M8 and M9 straps 2 um at 6 um; drop estimate 1.73% VDD and 1.96% VSS (2.63% and 2.88% before)
 r09_first_make_signoff,93d7873,signoff,24,32789,0.094,0,0.002,4152,0,6152.9,make signoff from a clean checkout; electrical failed on 2 slew pins at SS; ir 1.89% VDD 1.87% VSS
-r10_release,ec49c4e,signoff,24,32789,0.106,0,0.002,4152,0,6153.5,make signoff from a clean checkout: SIGNOFF PASS, 29 checks, own checks pass; ir 1.89% VDD 1.87% VSS
-r11_release,aadf6cf,signoff,24,32789,0.106,0,0.002,4152,0,6153.5,release 1.0: make signoff --release from a clean checkout: SIGNOFF PASS, 30 checks, own checks pass; same DEF as d35cccf
-r12_hold_eco_first,3c0337e,signoff,24,32789,0.106,0,0.011,4152,0,6169.7,hold ECO on the 1.0 database (277 buffers), working build with the DEF of 6211594: SIGNOFF FAIL on frozen (an exception that matched nothing) and record (no rows yet); all else passes; own checks pass
-r12_hold_eco,6211594,signoff,24,32789,0.106,0,0.011,4152,0,6169.7,hold ECO: make signoff --record from a clean checkout: SIGNOFF PASS on the ECO configuration, 30 checks; own checks pass; hold 11.0 ps FF 16.8 TT 24.5 SS; ir 1.89% VDD 1.87% VSS
-r12_release_1_1,eb6d039,signoff,24,32789,0.106,0,0.011,4152,0,6169.7,release 1.1: make signoff --release from a clean checkout: SIGNOFF PASS on the ECO configuration, 31 checks with record; own checks pass; same DEF as 6211594
+r10_release,ec49c4e,signoff,24,32789,0.106,0,0.002,4152,0,6153.5,"make signoff from a clean checkout: SIGNOFF PASS, 29 checks, own checks pass; ir 1.89% VDD 1.87% VSS"
+r11_release,aadf6cf,signoff,24,32789,0.106,0,0.002,4152,0,6153.5,"release 1.0: make signoff --release from a clean checkout: SIGNOFF PASS, 30 checks, own checks pass; same DEF as d35cccf"
+r12_hold_eco_first,3c0337e,signoff,24,32789,0.106,0,0.011,4152,0,6169.7,"hold ECO on the 1.0 database (277 buffers), working build with the DEF of 6211594: SIGNOFF FAIL on frozen (an exception that matched nothing) and record (no rows yet); all else passes; own checks pass"
+r12_hold_eco,6211594,signoff,24,32789,0.106,0,0.011,4152,0,6169.7,"hold ECO: make signoff --record from a clean checkout: SIGNOFF PASS on the ECO configuration, 30 checks; own checks pass; hold 11.0 ps FF 16.8 TT 24.5 SS; ir 1.89% VDD 1.87% VSS"
+r12_release_1_1,eb6d039,signoff,24,32789,0.106,0,0.011,4152,0,6169.7,"release 1.1: make signoff --release from a clean checkout: SIGNOFF PASS on the ECO configuration, 31 checks with record; own checks pass; same DEF as 6211594"
 r13_paths_at_1ghz,e6cce55,signoff slack,24,32798,-0.036,-0.114,0.011,4152,,6169.7,release 1.1 database timed by sign-off under the 1.0 GHz grade's constraints and register file derates: 5 macro inputs miss at SS (func); hold passes
-r14_grade_1000_stale,e6cce55,signoff,24,32831,0.096,0,0.011,,0,6151.4,1.0 GHz grade on a layout whose hold rounds took a stale database of an earlier route: 30 checks pass, record has no rows; not counted
+r14_grade_1000_stale,e6cce55,signoff,24,32831,0.096,0,0.011,,0,6151.4,"1.0 GHz grade on a layout whose hold rounds took a stale database of an earlier route: 30 checks pass, record has no rows; not counted"
 r14_grade_1000,c037619,signoff,24,32831,0.097,0,0.011,3439,0,6273.5,1.0 GHz grade first layout: 22 checks pass (bench and constraint audit left out); own checks and view checks pass; power 79.6 mW; ir 2.01% VDD 1.93% VSS
 r15_record_first,234ffa9,signoff,24,,,,,,,,release 1.2 record run on a clean checkout: 1.0 and 1.1 rebuilt byte for byte; the 1.0 GHz grade was laid out from the 900 MHz netlist taken from the environment and rebuilt failed on its chain file; stopped
 r15_record,dcb9287,signoff,24,32831,0.097,0,0.011,3439,0,6273.5,release 1.2: make signoff --record from a clean checkout: SIGNOFF PASS on uoq-eco (30) and uoq-1000 (30); own checks pass on both; grade equal to the working build byte for byte
 r15_release_1_2,e5f268d,signoff,24,32831,0.097,0,0.011,3439,0,6273.5,release 1.2: make signoff --release from a clean checkout: SIGNOFF PASS on uoq-eco (31) and uoq-1000 (31) with record; own checks pass on both; same final databases as dcb9287
+r16_power_window,5621251,signoff power and ir,24,,,,,,,,"releases 1.0, 1.1 and the 1.2 grade judged at full drain with --only power,ir: 74.89, 74.93 and 82.49 mW; ir 1.93%, 1.93% and 2.08%; all pass"
+r17_record_1000,5621251,signoff,24,32883,0.097,0,0.011,,0,6279.8,"clock-gating ECO at 1.0 GHz, make signoff --record from a clean checkout: SIGNOFF PASS uoq-cg-1000, 30 checks; own checks, equivalence, views pass; average power 56.84 mW against 79.56"
+r17_record_900,5621251,signoff,24,32803,0.099,0,0.011,,0,6175.5,"clock-gating ECO at 900 MHz, same record run: sign-off killed for memory, run again alone on a copy of the build: SIGNOFF FAIL uoq-cg on electrical (test-enable slew 0.72 ns at SS), 29 checks pass; own checks, equivalence, views pass; average power 51.79 mW against 72.16"
