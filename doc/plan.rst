@@ -1148,9 +1148,10 @@ Gate size and clock tap
 A macro clock pin loads 25 fF. The project's gate maps to ICGx1, which
 gives about 200 ps of slew into that load at TT against sign-off's 60 ps
 limit on clock pins, so the ECO places ICGx5, the same function sized for
-the load. In the record run of release 1.3 the worst pin slew was 53.4 ps
-at SS, 36.2 ps at TT and 27.3 ps at FF at 900 MHz (run record Release 1.3
-clock gates, from which the figures below come too).
+the load. In release 1.3 the worst pin slew is 53.6 ps at SS, 36.4 ps at
+TT and 27.5 ps at FF at 900 MHz, and 55.1, 37.6 and 28.5 ps at 1.0 GHz
+(run record Release 1.3 clock gates, from which the figures below come
+too).
 
 The gates hang behind the macro's clock buffer, which now drives two gate
 inputs in place of both pins. The latest pin is clocked 28.7 ps later at
@@ -1160,9 +1161,9 @@ paths take:
 - Launch from the macro outputs loses the delay at SS. At 900 MHz, timed
   with the 1.0 GHz grade's kit-spread derates of the register file
   (``constraints/uoq_cg``), the worst macro output goes from +136.5 to
-  +108.3 ps; at 1.0 GHz from +194.1 to +164.6 ps.
+  +108.2 ps; at 1.0 GHz from +194.1 to +164.6 ps.
 - Capture at the macro inputs gains setup at SS and loses hold at FF. The
-  worst input goes from +30.1 to +15.1 ps at 900 MHz, where nothing needs
+  worst input goes from +30.1 to +15.2 ps at 900 MHz, where nothing needs
   repair. At 1.0 GHz, from +23.4 ps, seven endpoints fell under the hold
   rounds' 11 ps target (worst +8.99 ps), and the rounds padded them with
   nine buffers in the pin channel; the worst input then keeps +11.3 ps.
@@ -1174,7 +1175,7 @@ In the buffer's place, on its feed net, the gates clocked the pins only
 
 The gate's clock-gating check sees the enable at the macro pin, behind
 its hold buffers, and the gate's clock about 30 ps ahead of the pin. It
-keeps at least +201.7 ps of setup at SS at 900 MHz and +184.7 ps at
+keeps at least +203.4 ps of setup at SS at 900 MHz and +184.7 ps at
 1.0 GHz. Taken ahead of the hold buffers, the read enable of the 1.0 GHz
 grade loaded an AO32x1 with nine gates across the banks and lost 100 ps
 of setup at ``ren_in``.
@@ -1184,7 +1185,7 @@ passes no clock edge through an ICG so held, so no macro path is timed in
 shift after the ECO, by the flow or by sign-off. No macro works in shift,
 since its enables are held off and every flop takes its scan input. With
 the case analysis taken off ``scan_en``, a superset of the shift paths
-keeps at least +12.3 ps of macro-input hold at FF at 900 MHz and +11.3 ps
+keeps at least +12.2 ps of macro-input hold at FF at 900 MHz and +11.3 ps
 at 1.0 GHz.
 
 Power

@@ -24,7 +24,8 @@ Listed by ``make cg_changes`` (``scripts/eco_changes.py``), which compares
 the ECO's final DEF with the released final DEF by component and by the
 pins of each net. No cell of the release was moved, resized or removed,
 other than the fill cells that the finishing stage takes out around new
-cells. The 900 MHz ECO adds the eighteen gates and no hold buffer:
+cells. In the record run the 900 MHz ECO added the eighteen gates and no
+hold buffer:
 
 ::
 
@@ -94,6 +95,93 @@ cells. The 900 MHz ECO adds the eighteen gates and no hold buffer:
       added    u_bank8.u_write_gate.gated_clk: +u_bank8.u_ram/wclk +u_bank8.u_write_gate.u_icg/GCLK
       changed  u_bank8_u_ram_clock6281: +u_bank8.u_read_gate.u_icg/CLK +u_bank8.u_write_gate.u_icg/CLK -u_bank8.u_ram/rclk -u_bank8.u_ram/wclk
 
+
+With the test enables joined as mended after the record run (see
+Test-enable slew of the record run), the 900 MHz ECO of the release adds
+the eighteen gates and two hold buffers. Its first hold round found one
+endpoint at 10.84 ps at FF in ``mbist``, and the repair padded two data
+inputs of rename's output register. Listed from a working build of the
+fix, whose final DEF and netlist equal those of the release run byte for
+byte:
+
+::
+
+    Start: build/eco/final.def, 318221 components, 47162 nets
+    Result: build/cg/final.def, 318042 components, 47182 nets
+
+    Cells other than fill and taps: 20 added, 0 removed, 0 changed
+      added    hold12731                                     HB1xp67_ASAP7_75t_L      (45.252, 1.080) N
+      added    hold12732                                     HB1xp67_ASAP7_75t_L      (46.656, 2.700) N
+      added    u_bank0.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (15.714, 83.700) N
+      added    u_bank0.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (15.552, 83.970) FS
+      added    u_bank1.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (32.238, 83.970) FS
+      added    u_bank1.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (32.076, 84.240) N
+      added    u_bank2.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (48.114, 84.510) FS
+      added    u_bank2.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (48.762, 83.160) N
+      added    u_bank3.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (64.584, 84.510) FS
+      added    u_bank3.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (65.124, 84.780) N
+      added    u_bank4.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (98.334, 84.780) N
+      added    u_bank4.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (98.172, 84.240) N
+      added    u_bank5.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (114.858, 83.700) N
+      added    u_bank5.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (114.696, 83.970) FS
+      added    u_bank6.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (131.382, 83.970) FS
+      added    u_bank6.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (131.220, 84.240) N
+      added    u_bank7.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (147.906, 83.700) N
+      added    u_bank7.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (147.744, 83.970) FS
+      added    u_bank8.u_read_gate.u_icg                     ICGx5_ASAP7_75t_L        (81.810, 84.780) N
+      added    u_bank8.u_write_gate.u_icg                    ICGx5_ASAP7_75t_L        (81.810, 83.970) FS
+    Fill and tap cells: 18 added, 217 removed
+      FILLER_ASAP7_75t_L       +15 -210
+      FILLERxp5_ASAP7_75t_L    +3 -7
+
+    Nets: 20 added, 0 removed, 27 changed
+      added    net12397: +hold12731/Y +u_queue.u_rename_output.g_quarter\[1\].output_uop_q\[15\]$_DFF_P_/D
+      added    net12398: +hold12732/Y +u_queue.u_rename_output.g_quarter\[1\].output_uop_q\[16\]$_DFF_P_/D
+      changed  net381: +u_bank3.u_read_gate.u_icg/ENA
+      changed  net382: +u_bank0.u_read_gate.u_icg/ENA +u_bank1.u_read_gate.u_icg/ENA +u_bank2.u_read_gate.u_icg/ENA
+      changed  net383: +u_bank8.u_read_gate.u_icg/ENA
+      changed  net384: +u_bank4.u_read_gate.u_icg/ENA +u_bank5.u_read_gate.u_icg/ENA +u_bank6.u_read_gate.u_icg/ENA +u_bank7.u_read_gate.u_icg/ENA
+      changed  net438: +u_bank3.u_write_gate.u_icg/ENA
+      changed  net440: +u_bank8.u_write_gate.u_icg/ENA
+      changed  net441: +u_bank4.u_write_gate.u_icg/ENA +u_bank5.u_write_gate.u_icg/ENA +u_bank6.u_write_gate.u_icg/ENA +u_bank7.u_write_gate.u_icg/ENA
+      changed  net6282: +u_bank1.u_write_gate.u_icg/ENA +u_bank2.u_write_gate.u_icg/ENA
+      changed  net6283: +u_bank0.u_write_gate.u_icg/ENA
+      changed  scan_enable_chain12_trunk: +u_bank3.u_read_gate.u_icg/SE +u_bank3.u_write_gate.u_icg/SE
+      changed  scan_enable_chain15_leaf6_out: +u_bank8.u_read_gate.u_icg/SE +u_bank8.u_write_gate.u_icg/SE
+      changed  scan_enable_chain16_leaf1_out: +u_bank0.u_read_gate.u_icg/SE +u_bank0.u_write_gate.u_icg/SE
+      changed  scan_enable_chain16_leaf2_out: +u_bank5.u_read_gate.u_icg/SE +u_bank5.u_write_gate.u_icg/SE +u_bank6.u_read_gate.u_icg/SE +u_bank6.u_write_gate.u_icg/SE +u_bank7.u_read_gate.u_icg/SE +u_bank7.u_write_gate.u_icg/SE
+      changed  scan_enable_chain16_leaf7_out: +u_bank1.u_read_gate.u_icg/SE +u_bank1.u_write_gate.u_icg/SE
+      changed  scan_enable_chain17_leaf1_out: +u_bank2.u_read_gate.u_icg/SE +u_bank2.u_write_gate.u_icg/SE
+      changed  scan_enable_chain9_leaf4_out: +u_bank4.u_read_gate.u_icg/SE +u_bank4.u_write_gate.u_icg/SE
+      added    u_bank0.u_read_gate.gated_clk: +u_bank0.u_ram/rclk +u_bank0.u_read_gate.u_icg/GCLK
+      added    u_bank0.u_write_gate.gated_clk: +u_bank0.u_ram/wclk +u_bank0.u_write_gate.u_icg/GCLK
+      changed  u_bank0_u_ram_clock6273: +u_bank0.u_read_gate.u_icg/CLK +u_bank0.u_write_gate.u_icg/CLK -u_bank0.u_ram/rclk -u_bank0.u_ram/wclk
+      added    u_bank1.u_read_gate.gated_clk: +u_bank1.u_ram/rclk +u_bank1.u_read_gate.u_icg/GCLK
+      added    u_bank1.u_write_gate.gated_clk: +u_bank1.u_ram/wclk +u_bank1.u_write_gate.u_icg/GCLK
+      changed  u_bank1_u_ram_clock6274: +u_bank1.u_read_gate.u_icg/CLK +u_bank1.u_write_gate.u_icg/CLK -u_bank1.u_ram/rclk -u_bank1.u_ram/wclk
+      added    u_bank2.u_read_gate.gated_clk: +u_bank2.u_ram/rclk +u_bank2.u_read_gate.u_icg/GCLK
+      added    u_bank2.u_write_gate.gated_clk: +u_bank2.u_ram/wclk +u_bank2.u_write_gate.u_icg/GCLK
+      changed  u_bank2_u_ram_clock6275: +u_bank2.u_read_gate.u_icg/CLK +u_bank2.u_write_gate.u_icg/CLK -u_bank2.u_ram/rclk -u_bank2.u_ram/wclk
+      added    u_bank3.u_read_gate.gated_clk: +u_bank3.u_ram/rclk +u_bank3.u_read_gate.u_icg/GCLK
+      added    u_bank3.u_write_gate.gated_clk: +u_bank3.u_ram/wclk +u_bank3.u_write_gate.u_icg/GCLK
+      changed  u_bank3_u_ram_clock6276: +u_bank3.u_read_gate.u_icg/CLK +u_bank3.u_write_gate.u_icg/CLK -u_bank3.u_ram/rclk -u_bank3.u_ram/wclk
+      added    u_bank4.u_read_gate.gated_clk: +u_bank4.u_ram/rclk +u_bank4.u_read_gate.u_icg/GCLK
+      added    u_bank4.u_write_gate.gated_clk: +u_bank4.u_ram/wclk +u_bank4.u_write_gate.u_icg/GCLK
+      changed  u_bank4_u_ram_clock6277: +u_bank4.u_read_gate.u_icg/CLK +u_bank4.u_write_gate.u_icg/CLK -u_bank4.u_ram/rclk -u_bank4.u_ram/wclk
+      added    u_bank5.u_read_gate.gated_clk: +u_bank5.u_ram/rclk +u_bank5.u_read_gate.u_icg/GCLK
+      added    u_bank5.u_write_gate.gated_clk: +u_bank5.u_ram/wclk +u_bank5.u_write_gate.u_icg/GCLK
+      changed  u_bank5_u_ram_clock6278: +u_bank5.u_read_gate.u_icg/CLK +u_bank5.u_write_gate.u_icg/CLK -u_bank5.u_ram/rclk -u_bank5.u_ram/wclk
+      added    u_bank6.u_read_gate.gated_clk: +u_bank6.u_ram/rclk +u_bank6.u_read_gate.u_icg/GCLK
+      added    u_bank6.u_write_gate.gated_clk: +u_bank6.u_ram/wclk +u_bank6.u_write_gate.u_icg/GCLK
+      changed  u_bank6_u_ram_clock6279: +u_bank6.u_read_gate.u_icg/CLK +u_bank6.u_write_gate.u_icg/CLK -u_bank6.u_ram/rclk -u_bank6.u_ram/wclk
+      added    u_bank7.u_read_gate.gated_clk: +u_bank7.u_ram/rclk +u_bank7.u_read_gate.u_icg/GCLK
+      added    u_bank7.u_write_gate.gated_clk: +u_bank7.u_ram/wclk +u_bank7.u_write_gate.u_icg/GCLK
+      changed  u_bank7_u_ram_clock6280: +u_bank7.u_read_gate.u_icg/CLK +u_bank7.u_write_gate.u_icg/CLK -u_bank7.u_ram/rclk -u_bank7.u_ram/wclk
+      added    u_bank8.u_read_gate.gated_clk: +u_bank8.u_ram/rclk +u_bank8.u_read_gate.u_icg/GCLK
+      added    u_bank8.u_write_gate.gated_clk: +u_bank8.u_ram/wclk +u_bank8.u_write_gate.u_icg/GCLK
+      changed  u_bank8_u_ram_clock6281: +u_bank8.u_read_gate.u_icg/CLK +u_bank8.u_write_gate.u_icg/CLK -u_bank8.u_ram/rclk -u_bank8.u_ram/wclk
+      changed  u_queue.u_rename_output._05702_: +hold12731/A -u_queue.u_rename_output.g_quarter\[1\].output_uop_q\[15\]$_DFF_P_/D
+      changed  u_queue.u_rename_output._05710_: +hold12732/A -u_queue.u_rename_output.g_quarter\[1\].output_uop_q\[16\]$_DFF_P_/D
 
 The 1.0 GHz ECO adds the eighteen gates and nine hold buffers. The first
 hold round found seven endpoints under 11 ps at FF in ``func``, and its
@@ -238,7 +326,10 @@ after compare. Both were run on the record run's databases with
 ``GATE_LAYOUT`` set to each (``make clock_gate_tables`` makes both in one
 call) and tabulated by ``scripts/gate_timing_table.py``.
 
-900 MHz, release 1.1 before and the ECO after:
+900 MHz, release 1.1 before and the release's ECO after, from a working
+build of the fix whose final DEF equals the release run's byte for byte
+(the record run's layout, with its test enables on other nets, read
+within 1.7 ps of these figures everywhere):
 
 ::
 
@@ -247,21 +338,21 @@ call) and tabulated by ``scripts/gate_timing_table.py``.
     ======  =======  ==============  ==============  =================  ================
     Corner  Mode     Arrival before  Arrival after   Worst slew before  Worst slew after
     ======  =======  ==============  ==============  =================  ================
-    SS      func     217.1 to 283.2  245.1 to 311.9  48.6               53.4
-    SS      shift    217.1 to 283.2  no clock edge   48.6               53.4
-    SS      capture  217.1 to 283.2  245.1 to 311.9  48.6               53.4
-    SS      mbist    217.1 to 283.2  245.1 to 311.9  48.6               53.4
-    SS      tap      217.1 to 283.2  245.1 to 311.9  48.6               53.4
-    TT      func     166.0 to 216.6  185.6 to 236.6  34.6               36.2
-    TT      shift    166.0 to 216.6  no clock edge   34.6               36.2
-    TT      capture  166.0 to 216.6  185.6 to 236.6  34.6               36.2
-    TT      mbist    166.0 to 216.6  185.6 to 236.6  34.6               36.2
-    TT      tap      166.0 to 216.6  185.6 to 236.6  34.6               36.2
-    FF      func     137.1 to 179.0  151.9 to 194.3  27.5               27.3
-    FF      shift    137.1 to 179.0  no clock edge   27.5               27.3
-    FF      capture  137.1 to 179.0  151.9 to 194.3  27.5               27.3
-    FF      mbist    137.1 to 179.0  151.9 to 194.3  27.5               27.3
-    FF      tap      137.1 to 179.0  151.9 to 194.3  27.5               27.3
+    SS      func     217.1 to 283.2  245.1 to 311.9  48.6               53.6
+    SS      shift    217.1 to 283.2  no clock edge   48.6               53.6
+    SS      capture  217.1 to 283.2  245.1 to 311.9  48.6               53.6
+    SS      mbist    217.1 to 283.2  245.1 to 311.9  48.6               53.6
+    SS      tap      217.1 to 283.2  245.1 to 311.9  48.6               53.6
+    TT      func     166.0 to 216.6  185.6 to 236.6  34.6               36.4
+    TT      shift    166.0 to 216.6  no clock edge   34.6               36.4
+    TT      capture  166.0 to 216.6  185.6 to 236.6  34.6               36.4
+    TT      mbist    166.0 to 216.6  185.6 to 236.6  34.6               36.4
+    TT      tap      166.0 to 216.6  185.6 to 236.6  34.6               36.4
+    FF      func     137.1 to 179.0  151.9 to 194.3  27.5               27.5
+    FF      shift    137.1 to 179.0  no clock edge   27.5               27.5
+    FF      capture  137.1 to 179.0  151.9 to 194.3  27.5               27.5
+    FF      mbist    137.1 to 179.0  151.9 to 194.3  27.5               27.5
+    FF      tap      137.1 to 179.0  151.9 to 194.3  27.5               27.5
     ======  =======  ==============  ==============  =================  ================
 
     Worst slack before / after (ps); absent: no gate before the ECO
@@ -269,21 +360,21 @@ call) and tabulated by ``scripts/gate_timing_table.py``.
     ======  =======  =================  ================  =================  ================  ================  ================  =================  =============
     Corner  Mode     input setup        input hold        output setup       output hold       enable setup      enable hold       block setup        block hold
     ======  =======  =================  ================  =================  ================  ================  ================  =================  =============
-    SS      func     +74.6 / +98.8      +115.1 / +87.0    +136.5 / +108.3    +121.8 / +146.5   absent / +201.7   absent / +245.8   +74.6 / +98.8      +24.5 / +25.3
-    SS      shift    +8977.2 / no path  +115.1 / no path  +9025.5 / no path  +209.4 / no path  absent / no path  absent / no path  +4803.8 / +4803.6  +30.3 / +30.3
-    SS      capture  +74.6 / +98.8      +115.1 / +87.0    +136.5 / +108.3    +121.8 / +146.5   absent / +201.7   absent / +245.8   +74.6 / +98.8      +24.5 / +25.3
-    SS      mbist    +88.2 / +111.9     +145.3 / +117.1   +136.5 / +108.3    +121.8 / +146.5   absent / +437.0   absent / +245.8   +88.2 / +108.3     +28.4 / +28.4
-    SS      tap      +74.6 / +98.8      +115.1 / +87.0    +136.5 / +108.3    +121.8 / +146.5   absent / +201.7   absent / +245.8   +74.6 / +98.8      +24.5 / +25.3
-    TT      func     +371.0 / +387.4    +64.8 / +45.2     +436.5 / +416.7    +137.6 / +155.1   absent / +458.1   absent / +171.2   +319.1 / +319.0    +16.8 / +16.8
-    TT      shift    +9260.0 / no path  +64.8 / no path   +9325.5 / no path  +202.5 / no path  absent / no path  absent / no path  +4843.6 / +4843.6  +16.8 / +16.8
-    TT      capture  +371.0 / +387.4    +64.8 / +45.2     +436.5 / +416.7    +137.6 / +155.1   absent / +458.1   absent / +171.2   +319.1 / +319.0    +16.8 / +16.8
-    TT      mbist    +371.0 / +387.4    +82.8 / +63.2     +436.5 / +416.7    +137.6 / +155.1   absent / +625.8   absent / +171.2   +324.1 / +323.3    +16.8 / +16.8
-    TT      tap      +371.0 / +387.4    +64.8 / +45.2     +436.5 / +416.7    +137.6 / +155.1   absent / +458.1   absent / +171.2   +319.1 / +319.0    +16.8 / +16.8
-    FF      func     +509.5 / +521.7    +30.1 / +15.1     +539.0 / +523.9    +88.8 / +102.1    absent / +602.7   absent / +128.3   +371.4 / +371.4    +11.0 / +11.0
-    FF      shift    +9398.5 / no path  +33.9 / no path   +9428.0 / no path  +137.8 / no path  absent / no path  absent / no path  +4866.4 / +4866.4  +11.1 / +11.1
-    FF      capture  +509.5 / +521.7    +30.1 / +15.1     +539.0 / +523.9    +88.8 / +102.1    absent / +602.7   absent / +128.3   +371.4 / +371.4    +11.0 / +11.0
-    FF      mbist    +509.5 / +521.7    +47.2 / +32.5     +539.0 / +523.9    +88.8 / +102.1    absent / +731.2   absent / +128.3   +372.2 / +371.9    +11.0 / +11.0
-    FF      tap      +509.5 / +521.7    +30.1 / +15.1     +539.0 / +523.9    +88.8 / +102.1    absent / +602.7   absent / +128.3   +371.4 / +371.4    +11.0 / +11.0
+    SS      func     +74.6 / +98.8      +115.1 / +87.0    +136.5 / +108.2    +121.8 / +146.8   absent / +203.4   absent / +245.8   +74.6 / +98.8      +24.5 / +25.1
+    SS      shift    +8977.2 / no path  +115.1 / no path  +9025.5 / no path  +209.4 / no path  absent / no path  absent / no path  +4803.8 / +4803.8  +30.3 / +30.3
+    SS      capture  +74.6 / +98.8      +115.1 / +87.0    +136.5 / +108.2    +121.8 / +146.8   absent / +203.4   absent / +245.8   +74.6 / +98.8      +24.5 / +25.1
+    SS      mbist    +88.2 / +112.3     +145.3 / +117.1   +136.5 / +108.2    +121.8 / +146.8   absent / +439.1   absent / +245.8   +88.2 / +108.2     +28.4 / +28.3
+    SS      tap      +74.6 / +98.8      +115.1 / +87.0    +136.5 / +108.2    +121.8 / +146.8   absent / +203.4   absent / +245.8   +74.6 / +98.8      +24.5 / +25.1
+    TT      func     +371.0 / +387.7    +64.8 / +45.2     +436.5 / +416.6    +137.6 / +155.3   absent / +459.6   absent / +171.1   +319.1 / +319.3    +16.8 / +16.8
+    TT      shift    +9260.0 / no path  +64.8 / no path   +9325.5 / no path  +202.5 / no path  absent / no path  absent / no path  +4843.6 / +4844.1  +16.8 / +16.8
+    TT      capture  +371.0 / +387.7    +64.8 / +45.2     +436.5 / +416.6    +137.6 / +155.3   absent / +459.6   absent / +171.1   +319.1 / +319.3    +16.8 / +16.8
+    TT      mbist    +371.0 / +387.7    +82.8 / +63.2     +436.5 / +416.6    +137.6 / +155.3   absent / +627.8   absent / +171.1   +324.1 / +323.3    +16.8 / +16.8
+    TT      tap      +371.0 / +387.7    +64.8 / +45.2     +436.5 / +416.6    +137.6 / +155.3   absent / +459.6   absent / +171.1   +319.1 / +319.3    +16.8 / +16.8
+    FF      func     +509.5 / +522.0    +30.1 / +15.2     +539.0 / +523.8    +88.8 / +102.3    absent / +604.0   absent / +128.2   +371.4 / +370.9    +11.0 / +11.1
+    FF      shift    +9398.5 / no path  +33.9 / no path   +9428.0 / no path  +137.8 / no path  absent / no path  absent / no path  +4866.4 / +4866.7  +11.1 / +11.1
+    FF      capture  +509.5 / +522.0    +30.1 / +15.2     +539.0 / +523.8    +88.8 / +102.3    absent / +604.0   absent / +128.2   +371.4 / +370.9    +11.0 / +11.1
+    FF      mbist    +509.5 / +522.0    +47.2 / +32.5     +539.0 / +523.8    +88.8 / +102.3    absent / +733.1   absent / +128.2   +372.2 / +372.0    +11.0 / +11.1
+    FF      tap      +509.5 / +522.0    +30.1 / +15.2     +539.0 / +523.8    +88.8 / +102.3    absent / +604.0   absent / +128.2   +371.4 / +370.9    +11.0 / +11.1
     ======  =======  =================  ================  =================  ================  ================  ================  =================  =============
 
 
@@ -336,7 +427,7 @@ call) and tabulated by ``scripts/gate_timing_table.py``.
     ======  =======  =================  ================  =================  ================  ================  ================  =================  =============
 
 The enable of every gate is timed by its clock-gating check in func,
-capture, mbist and tap at each corner, with at least +201.7 ps of setup at
+capture, mbist and tap at each corner, with at least +203.4 ps of setup at
 SS (900 MHz) and +184.7 ps (1.0 GHz).
 
 Shift
@@ -369,11 +460,11 @@ shift period:
     ======  =======  ===========  ==========  ============  ===========  ============  ===========
     Corner  Grade    input setup  input hold  output setup  output hold  enable setup  enable hold
     ======  =======  ===========  ==========  ============  ===========  ============  ===========
-    SS      900 MHz  +5517.0      +66.1       +8997.3       +146.5       +5486.4       +199.6
+    SS      900 MHz  +5517.7      +65.3       +8997.2       +146.8       +5487.6       +198.9
     SS      1.0 GHz  +5535.8      +63.4       +9164.5       +178.1       +5510.6       +237.4
-    TT      900 MHz  +5649.1      +30.1       +9305.7       +155.1       +5620.3       +138.2
+    TT      900 MHz  +5650.5      +30.1       +9305.6       +155.3       +5622.2       +138.2
     TT      1.0 GHz  +5662.1      +30.8       +9409.2       +182.4       +5640.9       +172.1
-    FF      900 MHz  +5708.4      +12.3       +9412.9       +102.1       +5696.5       +105.5
+    FF      900 MHz  +5709.9      +12.2       +9412.8       +102.3       +5698.4       +105.4
     FF      1.0 GHz  +5711.1      +11.3       +9469.4       +123.5       +5703.6       +135.1
     ======  =======  ===========  ==========  ============  ===========  ============  ===========
 

@@ -145,7 +145,7 @@ derates it would keep +74.6 ps of setup at SS (`runs/r13_paths_at_1ghz.rst`).
   macro pin. No macro works in shift (its enables are held off and every
   flop takes its scan input). As a stand-in, `make clock_gate_timing
   GATE_MODES=shift GATE_FREE_SCAN_EN=1` times a superset of the shift
-  paths with `scan_en` free: at least +12.3 ps (900 MHz) and +11.3 ps
+  paths with `scan_en` free: at least +12.2 ps (900 MHz) and +11.3 ps
   (1.0 GHz) of macro-input hold at FF (`runs/r17_clock_gates.rst`).
 - The locked bench cannot see a clock gate whose enable is stuck at 1, since
   only the macro sees the extra edges. The extra gated-clock bench catches
