@@ -1198,8 +1198,9 @@ With *d* about 0.53 for both ports, the average falls by
 1.0 GHz, 28% of the released grade's 72.16 mW and 79.56 mW. The gates add
 their own clock pins' energy on the free-running ``clk``, and the gated
 wires toggle less, which together move the clock group by less than
-0.1 mW. Sign-off's power check measured, on the record run's databases
-(run record Release 1.3 clock gates):
+0.1 mW. Sign-off's power check measured, on the databases of the release
+run of release 1.3, the same figures as on the record run's (run records
+Release 1.3 clock gates and Release 1.3):
 
 ================  ==========  ===========  ==========  ===========
 Figure, mW        900 MHz     900 MHz ECO  1.0 GHz     1.0 GHz ECO

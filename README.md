@@ -14,7 +14,9 @@ port enables.
 ![Routed block by unit](runs/layout.png)
 
 The routed block of release 1.3 at 900 MHz, 170.154 x 100.44 um, drawn by
-`make cg_picture` from the record run's layout (`runs/r17_layout.png`). Standard cells are coloured by unit:
+`make cg_picture` from the layout of the release run of commit 217e8c3
+(the record run's layout is drawn in `runs/r17_layout.png`). Standard
+cells are coloured by unit:
 the fill-bus stages (orange) in their regions at the west and east edges,
 the queue datapath (blue), the bank wrappers (green) between the nine
 register files (grey, numbered by bank), and control and test logic
@@ -25,7 +27,7 @@ west and leaves on the east, decode is on the north and rename on the
 south. The supply grid and the signal wires are not drawn. The 1.0 GHz
 grade of release 1.2 is drawn the same way in `runs/r14_layout.png`.
 
-**Release 1.3: register-file clock gates on both grades.** Release 1.3
+**Release 1.3, commit 217e8c3: both grades signed off.** Release 1.3
 gates `wclk` of each register file by the write enable at its `wen_in` and
 `rclk` by the read enable at its `ren_in`, with `scan_en` as test enable,
 as an ECO on each grade's released database: release 1.1 at 900 MHz and
@@ -45,8 +47,13 @@ stays within 1.02 times the release's (`runs/r17_clock_gates.rst`).
 `make signoff_1_2` judges release 1.2 as it was released.
 The record run of commit 5621251 gave SIGNOFF PASS on the 1.0 GHz grade's
 ECO; on the 900 MHz ECO it failed only the slew of the gates' test
-enables, which commit 6122c1e mends. The release run is made from commit
-217e8c3 (`runs/r18_release_1_3.rst`).
+enables, which commit 6122c1e mends. The release run, `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of commit 217e8c3, gave
+SIGNOFF PASS on `uoq-cg` and `uoq-cg-1000` (31 checks each, record 19 of
+19), and every own check, the equivalence with the patched RTL, the check
+of the views and the average-power check passed on both grades, in
+88 min 20 s (`runs/r18_release_1_3.rst`). Commits after 217e8c3 change
+documents and run records only.
 
 **Release 1.2, commit e5f268d: both grades signed off.** Release 1.2 adds a
 1.0 GHz grade of the block in the same outline, with the same pins and the
@@ -83,21 +90,21 @@ figure of its own.
 
 ## Targets and results
 
-Figures of release 1.3 are from its record run of commit 5621251
-(`runs/r17_clock_gates.rst`, `runs/signoff.csv`); the 900 MHz ECO's
-layout of that run had its test enables on other nets than the release
-(`runs/r17_clock_gates.rst`). Those of 1.1 and 1.2 are from their release runs, except
+Figures of release 1.3 are from its release run of commit 217e8c3
+(`runs/r18_release_1_3.rst`); the figures of `runs/signoff.csv` that the
+run compared with are from the record run of commit 5621251. Those of 1.1
+and 1.2 are from their release runs, except
 full-drain power and IR drop (`runs/r16_power_window.rst`). The project's
 own checks ran on each grade's final netlist.
 
 | Target | Required | 900 MHz, 1.1 | 900 MHz, 1.3 | 1.0 GHz, 1.2 | 1.0 GHz, 1.3 | State |
 |---|---|---|---|---|---|---|
 | Core clock at SS 0.63 V 100 C, all five modes | setup slack >= 0 | +0.106 ns at 1.111 ns | +0.099 ns at 1.111 ns | +0.097 ns at 1.000 ns | +0.097 ns at 1.000 ns | met |
-| Setup at TT and FF | >= 0 | +0.319 ns TT, +0.371 ns FF | +0.334 ns TT, +0.392 ns FF | +0.221 ns TT, +0.280 ns FF | +0.222 ns TT, +0.280 ns FF | met |
-| Hold, all five modes at SS, TT and FF | >= 10 ps for chip-level timing | +11.0 ps FF, +16.8 ps TT, +24.5 ps SS | +11.0 ps FF, +16.8 ps TT, +25.3 ps SS | +11.0 ps FF, +17.2 ps TT, +29.6 ps SS | +11.0 ps FF, +17.2 ps TT, +29.6 ps SS | met |
+| Setup at TT and FF | >= 0 | +0.319 ns TT, +0.371 ns FF | +0.319 ns TT, +0.371 ns FF | +0.221 ns TT, +0.280 ns FF | +0.222 ns TT, +0.280 ns FF | met |
+| Hold, all five modes at SS, TT and FF | >= 10 ps for chip-level timing | +11.0 ps FF, +16.8 ps TT, +24.5 ps SS | +11.1 ps FF, +16.8 ps TT, +25.1 ps SS | +11.0 ps FF, +17.2 ps TT, +29.6 ps SS | +11.0 ps FF, +17.2 ps TT, +29.6 ps SS | met |
 | Sustained rate | 8.0 micro-ops a cycle | 8.0 (`+test=workload`) | 8.0 | 8.0 | 8.0 | met |
 | Empty-queue latency | at most 5 cycles | 5 (`+test=latency`) | 5 | 5 | 5 | met |
-| Size | about 48,000 instances (estimate); the sign-off limits cap synthesis at 66,000 cells | 45,280 placed (94%), 32,798 cells at synthesis | 45,298 placed (94%), 32,803 cells at synthesis | 46,129 placed (96%), 32,840 cells at synthesis | 46,156 placed (96%), 32,883 cells at synthesis | met; WINDOW_DEPTH 24, neither padded nor cut, see `doc/plan.rst` |
+| Size | about 48,000 instances (estimate); the sign-off limits cap synthesis at 66,000 cells | 45,280 placed (94%), 32,798 cells at synthesis | 45,300 placed (94%), 32,803 cells at synthesis | 46,129 placed (96%), 32,840 cells at synthesis | 46,156 placed (96%), 32,883 cells at synthesis | met; WINDOW_DEPTH 24, neither padded nor cut, see `doc/plan.rst` |
 | SLVT share | at most 28% | 1.28% | 1.28% | 2.01% | 2.01% | met |
 | Outline and pins | die 170.154 x 100.44 um; later releases keep 1.1's pins, pin order and M8/M9 straps | 17,090 um2 | frozen check against 1.1: no change to pins, order, outline, placement, M8, V8, M9 | frozen check against 1.1: no change | frozen check against 1.2's grade: no change | met |
 | Scan | 24 chains within two flops | 289 or 290 flops, 17 lockup latches; shift simulation passes | same chains; passes | 289 or 290 flops, 15 lockup latches; passes | same chains; passes | met |
@@ -108,9 +115,9 @@ own checks ran on each grade's final netlist.
 | Static IR drop at full drain | 2.4% | 1.93% VDD, 1.91% VSS | 1.88% VDD, 1.91% VSS | 2.08% VDD, 1.95% VSS | 2.00% VDD, 1.95% VSS | met |
 | IR drop at 1.25 times scan-shift power | 3% | 0.69% VDD, 0.74% VSS | 0.69% VDD, 0.74% VSS | 0.69% VDD, 0.73% VSS | 0.69% VDD, 0.73% VSS | met |
 | DRC, LVS, routing, antennas | clean | clean; the kit has no antenna rules | clean | clean | clean | met |
-| Slew, capacitance, fanout, clocks, constraints | within limits; macro clock pins within 60 ps slew | pass | record run: the gates' test enables at 0.72 ns of slew at SS (limit 0.32), mended by 6122c1e; macro clock pins at most 36.2 ps at TT, 53.4 ps at SS | pass | pass; macro clock pins at most 37.6 ps at TT, 55.1 ps at SS | 900 MHz judged again in the release run |
+| Slew, capacitance, fanout, clocks, constraints | within limits; macro clock pins within 60 ps slew | pass | pass; macro clock pins at most 36.4 ps at TT, 53.6 ps at SS (the record run's layout failed the test enables' slew, mended by 6122c1e) | pass | pass; macro clock pins at most 37.6 ps at TT, 55.1 ps at SS | met |
 | Equivalence with synthesis and RTL | proved | proved | proved against the patched RTL | proved | proved against the patched RTL | met |
-| Bench, coverage, mutants | pass | pass; three survivors proved equivalent (`make mutant-proofs`) | pass on the patched RTL and model, same three survivors | pass, at `+period_ns=1.0` | pass on the patched RTL and model | met |
+| Bench, coverage, mutants | pass | pass; three survivors proved equivalent (`make mutant-proofs`) | pass on the patched RTL and model; mutants 96.7% of all, 95% of control, survivors among release 1.1's three | pass, at `+period_ns=1.0` | pass on the patched RTL and model; mutants 93.3% of all, 95% of control, the same three survivors | met |
 | Hand-off views | agree with the layout | `make check-views` passes | passes (`make cg_check_views`) | passes | passes | met |
 | Global route over the 25% reserve | reported | 4,152 tracks on 3,531 edges | the release's route; only the changed nets rerouted | 3,439 tracks on 3,296 edges | the release's route; only the changed nets rerouted | reported |
 
@@ -163,8 +170,6 @@ derates it would keep +74.6 ps of setup at SS (`runs/r13_paths_at_1ghz.rst`).
   flops' order; `make check-views` traces the order (`tests/README.rst`).
 - Unknown BIST reads are flagged only in four-state simulation.
 - The BIST pattern has not been run on a tester.
-- CI has not been timed on an idle machine. Its last run took 19 min 31 s
-  with a sign-off run of four jobs on the machine (see Building).
 
 ## Building
 
@@ -216,11 +221,11 @@ on the stitched DEF; and the same for the 1.0 GHz grade with
 `signoff/uoq_1000.toml`. The ECO's layout and the patched netlist's
 equivalence are left to `make signoff`, since they need each grade's
 finished release database, which CI does not build. CI passed on clean
-clones with an empty home folder: in 19 min 31 s at commit 432cbf8, with
-a sign-off run of four jobs and two power runs of two jobs on the
-machine, and in 69 min 49 s at commit 9fc3f47 at lowest priority beside
-the record build of release 1.3 (`runs/r18_release_1_3.rst`). It has not
-been timed on an idle machine.
+clones with an empty home folder: in 9 min 54 s at commit c4c15ae on an
+idle machine, in 19 min 31 s at commit 432cbf8 beside a sign-off run of
+four jobs and two power runs, and in 69 min 49 s at commit 9fc3f47 at
+lowest priority beside the record build of release 1.3
+(`runs/r18_release_1_3.rst`).
 
 ### Hand-off views
 
