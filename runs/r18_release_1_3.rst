@@ -103,6 +103,13 @@ of the same commit was cut off by a restart of the machine in its
 constraint audits, after every other check of both configurations had
 passed; nothing of it is used here.
 
+In the build phase the hold rounds of release 1.1 and then those of the
+900 MHz ECO ran a second time: ``cg_views`` runs the views in a second
+make with ``MODE_SDC_STEM`` set to the ECO's constraints, which the
+release 1.1 stages read too, and ``make -o`` on the kept files does not
+keep their prerequisites. Both came out as before, and every final DEF
+below equals that of the record run or of the working builds.
+
 Sign-off, in full, 900 MHz (``signoff/uoq_cg.toml``)::
 
     PASS  lock           2 of 2      PASS  drc            3 of 3

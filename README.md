@@ -110,9 +110,9 @@ own checks ran on each grade's final netlist.
 | Scan | 24 chains within two flops | 289 or 290 flops, 17 lockup latches; shift simulation passes | same chains; passes | 289 or 290 flops, 15 lockup latches; passes | same chains; passes | met |
 | Memory BIST | March C- on nine macros through the TAP, with and without faults | bench and gate-level BIST pass | gate-level BIST passes | passes | passes | met |
 | Reset | no control output unknown after reset | four-state check passes | passes | passes | passes | met |
-| Full-drain power (bank phase) | reported; release 1.3 at most 1.02 times the grade's re-judged release | 74.93 mW | 74.75 mW (at most 76.42) | 82.49 mW | 82.29 mW (at most 84.13) | met |
-| Average power, whole workload run | reported; release 1.3 at least 20% below the grade's release | 72.16 mW | 51.79 mW, 28.2% lower (at most 57.7) | 79.56 mW | 56.84 mW, 28.6% lower (at most 63.6) | met |
-| Static IR drop at full drain | 2.4% | 1.93% VDD, 1.91% VSS | 1.88% VDD, 1.91% VSS | 2.08% VDD, 1.95% VSS | 2.00% VDD, 1.95% VSS | met |
+| Full-drain power (bank phase), an estimate: macro power from a typical-only view | reported; release 1.3 at most 1.02 times the grade's re-judged release | 74.93 mW | 74.75 mW (at most 76.42) | 82.49 mW | 82.29 mW (at most 84.13) | met |
+| Average power, whole workload run, an estimate as above | reported; release 1.3 at least 20% below the grade's release | 72.16 mW | 51.79 mW, 28.2% lower (at most 57.7) | 79.56 mW | 56.84 mW, 28.6% lower (at most 63.6) | met |
+| Static IR drop at full drain, an estimate as above | 2.4% | 1.93% VDD, 1.91% VSS | 1.88% VDD, 1.91% VSS | 2.08% VDD, 1.95% VSS | 2.00% VDD, 1.95% VSS | met |
 | IR drop at 1.25 times scan-shift power | 3% | 0.69% VDD, 0.74% VSS | 0.69% VDD, 0.74% VSS | 0.69% VDD, 0.73% VSS | 0.69% VDD, 0.73% VSS | met |
 | DRC, LVS, routing, antennas | clean | clean; the kit has no antenna rules | clean | clean | clean | met |
 | Slew, capacitance, fanout, clocks, constraints | within limits; macro clock pins within 60 ps slew | pass | pass; macro clock pins at most 36.4 ps at TT, 53.6 ps at SS (the record run's layout failed the test enables' slew, mended by 6122c1e) | pass | pass; macro clock pins at most 37.6 ps at TT, 55.1 ps at SS | met |
@@ -160,6 +160,14 @@ derates it would keep +74.6 ps of setup at SS (`runs/r13_paths_at_1ghz.rst`).
   release, so the release's mutant check would not. A test enable stuck at
   0 is seen by no bench, since `scan_en` is low in every bench run but the
   shift check, where the macros are idle.
+- In `make signoff` the 900 MHz ECO's views are made by a second make
+  that passes the ECO's constraint stem, which the released database's
+  stages also read, so the hold rounds of release 1.1 and the ECO's own
+  hold rounds run a second time in the build phase. Their outputs come out
+  byte for byte the same (the release run's final DEFs equal the record
+  run's and the working builds'), and about ten minutes are lost; a
+  variable of the views' own for the stem would end it
+  (`runs/r18_release_1_3.rst`).
 - The 10 ps of hold margin is judged on the block alone; no chip-level flat
   timing run has been made.
 - Macro paths and macro power are estimates: the register file has a
