@@ -111,7 +111,7 @@ and 2.08% and 1.95% (the grade), against 2.4%. The bank phase of the
 Released configurations at full drain
 -------------------------------------
 
-None fails. Full-drain power is 3.8% (1.0 and 1.1) and 3.7% (the grade)
+None fails, in the power and IR runs above and in the full runs below. Full-drain power is 3.8% (1.0 and 1.1) and 3.7% (the grade)
 above the whole-run average, and the drop stays at least 0.31 points
 under the limit. The figures equal the full-drain power that the plan of
 release 1.3 named (74.93 and 82.49 mW), which came from earlier trial
@@ -125,3 +125,30 @@ signed off with (``runs/signoff.csv`` before this record: 72.1101,
 72.1551 and 79.5613 mW), which shows that the measurement configuration
 measures as the released configurations did and that the rebuilt
 databases draw what the released ones drew.
+
+Full sign-off runs under the window
+-----------------------------------
+
+After the release run of release 1.3 (run record Release 1.3), each of
+the three released configurations was judged in full, under the window,
+on the databases that the release run rebuilt from commit 217e8c3 (the
+same final DEFs as the record run's by sha256), on the otherwise idle
+machine: ``signoff run signoff/NAME.toml -j 4`` side by side, each with
+its own ``--out``, without ``--record``, so that the record check compared
+every figure with ``runs/signoff.csv`` as written by the power and IR
+runs above. Each ran in 46 to 48 minutes::
+
+    uoq:      SIGNOFF PASS uoq: 30 passed; not applicable: frozen, antenna, levels, faults
+              figures: ... power_mw=74.885 period_ns=1.111 setup_slack_ns=0.1056 hold_slack_ns=0.001969 ...
+    uoq-eco:  SIGNOFF PASS uoq-eco: 31 passed; not applicable: antenna, levels, faults
+              figures: ... power_mw=74.931 period_ns=1.111 setup_slack_ns=0.10559 hold_slack_ns=0.011014 ...
+    uoq-1000: SIGNOFF PASS uoq-1000: 31 passed; not applicable: antenna, levels, faults
+              figures: ... power_mw=82.486 period_ns=1 setup_slack_ns=0.097417 hold_slack_ns=0.011028 ...
+
+Power, macro power and the drop of each rail equal the table above to the
+digits given (ir: 1.9323% and 1.9104% for release 1.0, 1.9324% and
+1.9107% for 1.1, 2.0819% and 1.954% for the grade), and every other check
+passed as at each release, with ``record`` 19 of 19 in each. Releases
+1.0, 1.1 and the 1.0 GHz grade of release 1.2 therefore stand signed off
+under the specification's full-drain window, with no change to their
+databases.

@@ -33,6 +33,9 @@ release run              217e8c3  ``make signoff SIGNOFF_FLAGS=--release``    SI
                                                                               31 checks each with record 19 of 19; own
                                                                               checks, equivalence, views and average
                                                                               power pass on both grades; 88 min 20 s
+full re-judgement        217e8c3  ``signoff run`` of ``uoq``, ``uoq-eco``     SIGNOFF PASS on all three under the
+                                  and ``uoq-1000`` on the release run's       window, record 19 of 19 each
+                                  databases
 CI                       9fc3f47  ``.ci/run``                                 pass, 69 min 49 s on a loaded machine
 CI                       432cbf8  ``.ci/run``                                 pass, 19 min 31 s beside sign-off runs
 CI                       c4c15ae  ``.ci/run``                                 pass, 9 min 54 s on the idle machine
@@ -42,8 +45,10 @@ The re-judgement used ``--only power,ir``: the full runs on the rebuilt
 released databases were stopped or ran out of memory beside the record
 run, and the two checks that the window changes were judged alone, with
 ``--record`` writing their ``power_mw`` figures to ``runs/signoff.csv``.
-The other checks of those configurations were not run again in this
-release; their release runs stand (run record Power window).
+After the release run, on the idle machine, all three were judged in
+full under the window on the release run's databases, and each gave
+SIGNOFF PASS (run record Power window, Full sign-off runs under the
+window).
 
 Record run
 ----------

@@ -26,3 +26,4 @@ r17_record_1000,5621251,signoff,24,32883,0.097,0,0.011,,0,6279.8,"clock-gating E
 r17_record_900,5621251,signoff,24,32803,0.099,0,0.011,,0,6175.5,"clock-gating ECO at 900 MHz, same record run: sign-off killed for memory, run again alone on a copy of the build: SIGNOFF FAIL uoq-cg on electrical (test-enable slew 0.72 ns at SS), 29 checks pass; own checks, equivalence, views pass; average power 51.79 mW against 72.16"
 r18_release_900,217e8c3,signoff,24,32803,0.099,0,0.011,,0,6175.6,"release 1.3 at 900 MHz, make signoff --release from a clean checkout: SIGNOFF PASS uoq-cg, 31 checks with record 19 of 19; own checks, equivalence, views pass; average power 51.79 mW against 72.16; 88 min 20 s for both grades"
 r18_release_1000,217e8c3,signoff,24,32883,0.097,0,0.011,,0,6279.8,"release 1.3 at 1.0 GHz, same release run: SIGNOFF PASS uoq-cg-1000, 31 checks with record 19 of 19; own checks, equivalence, views pass; average power 56.84 mW against 79.56; final DEF equal to the record run's"
+r16_window_full,217e8c3,signoff,24,,,,,,0,,"releases 1.0, 1.1 and the 1.2 grade judged in full under the full-drain window on the release run's rebuilt databases: SIGNOFF PASS uoq (30), uoq-eco (31) and uoq-1000 (31), record 19 of 19 each; 74.885, 74.931 and 82.486 mW"

@@ -83,10 +83,13 @@ the RTL only by a patch applied to a copy (`eco/clock_gating_rtl.patch`).
 **Power window.** Releases 1.0 to 1.2 were signed off with power and IR
 drop averaged over the whole workload run. The specification's limits now
 judge them at full drain, the bench's bank phase. Judged again on their
-rebuilt databases, all three pass at full drain: 74.93 mW (1.0 and 1.1,
-1.93% drop) and 82.49 mW (the 1.0 GHz grade, 2.08% drop) against the
-2.4% limit (`runs/r16_power_window.rst`). The whole-run average stays a
-figure of its own.
+rebuilt databases, all three pass at full drain: 74.89 mW (1.0) and
+74.93 mW (1.1), with 1.93% drop, and 82.49 mW (the 1.0 GHz grade, 2.08%
+drop) against the 2.4% limit. Their power figures were recorded by runs
+of the power and IR checks, and full sign-off runs of all three on the
+release run's rebuilt databases then gave SIGNOFF PASS under the window
+(`runs/r16_power_window.rst`). The whole-run average stays a figure of
+its own.
 
 ## Targets and results
 
