@@ -34,6 +34,8 @@ def main():
     parser.add_argument("--timer", required=True, help="router command that runs a Tcl script")
     parser.add_argument("--extractor", required=True, help="command that runs eco/extract.tcl")
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--check-first", action="store_true",
+                        help="time every corner and mode before any repair, and repair only those that miss")
     args = parser.parse_args()
 
     work = args.dir
@@ -70,8 +72,29 @@ def main():
         shutil.copyfile(args.start + suffix, current.with_suffix(suffix))
     extract(current)
 
+    def check_all(layout, name):
+        with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+            futures = {pool.submit(session, corner, mode, layout, work / "unused",
+                                   logs / f"{name}_{corner}_{mode}.log", True): (corner, mode)
+                       for corner, mode in scenarios}
+            results = {futures[future]: future.result() for future in futures}
+        lines = [f"{corner} {mode}: hold {line[2]} ps, setup {line[3]} ps, {line[4]} endpoints under {line[5]} ps"
+                 for (corner, mode), line in sorted(results.items())]
+        (work / f"{name}.txt").write_text(f"layout {layout.name}\n" + "\n".join(lines) + "\n")
+        print("\n".join(lines), flush=True)
+        return [key for key in scenarios if float(results[key][2]) < args.target or float(results[key][3]) < 0]
+
     step = 0
     failing = scenarios
+    if args.check_first:
+        # FIRST CHECK
+        failing = check_all(current, "check0")
+        if not failing:
+            for suffix in (".odb", ".def", ".spef"):
+                shutil.copyfile(current.with_suffix(suffix), (work / "hold").with_suffix(suffix))
+            print(f"PASS hold_rounds: {len(scenarios)} corners and modes at or above {args.target} ps hold and 0 setup "
+                  "with no repair")
+            return
     for repair_pass in range(1, args.passes + 1):
         # REPAIR
         # Each corner and mode in turn, fast corner first, with a few rounds
@@ -90,16 +113,7 @@ def main():
 
         # CHECK
         # Every corner and mode timed again on the final wires.
-        with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-            futures = {pool.submit(session, corner, mode, current, work / "unused",
-                                   logs / f"check{repair_pass}_{corner}_{mode}.log", True): (corner, mode)
-                       for corner, mode in scenarios}
-            results = {futures[future]: future.result() for future in futures}
-        lines = [f"{corner} {mode}: hold {line[2]} ps, setup {line[3]} ps, {line[4]} endpoints under {line[5]} ps"
-                 for (corner, mode), line in sorted(results.items())]
-        (work / f"check{repair_pass}.txt").write_text(f"layout {current.name}\n" + "\n".join(lines) + "\n")
-        print("\n".join(lines), flush=True)
-        failing = [key for key in scenarios if float(results[key][2]) < args.target or float(results[key][3]) < 0]
+        failing = check_all(current, f"check{repair_pass}")
         if not failing:
             break
 
