@@ -241,10 +241,12 @@ $(RESULTS_DIR)/%.png: flow/picture.tcl $(RESULTS_DIR)/%.def
 # less the input drivers. VIEW_FROM names the folder of the finished
 # database, such as the ECO's (make views VIEW_FROM=build/eco).
 VIEW_FROM ?= $(RESULTS_DIR)
+VIEW_SDC_STEM ?= $(MODE_SDC_STEM)
 VIEWS_DIR = $(VIEW_FROM)/views
 VIEW_WORK = $(VIEW_FROM)/view_work
 VIEW_MODES = func shift capture mbist tap
 SDC_TCL = $(sort $(wildcard constraints/*.tcl $(dir $(MODE_SDC_STEM))*.tcl))
+VIEW_SDC_TCL = $(sort $(wildcard constraints/*.tcl $(dir $(VIEW_SDC_STEM))*.tcl))
 VIEW_CORNERS = SS TT FF
 VIEW_THREADS = 3
 export VIEWS_DIR
@@ -260,7 +262,8 @@ VIEW_SCAN = $(VIEWS_DIR)/uoq_scan_chains.txt $(VIEWS_DIR)/uoq_scan.stil
 MODEL_SDC = $(VIEW_WORK)/uoq_func_model.sdc
 
 view_session = @mkdir -p $(VIEW_WORK)/$(1) $(LOG_DIR); \
-	NUM_CORES=$(VIEW_THREADS) ROUTE_THREADS=$(VIEW_THREADS) RESULTS_DIR=$(VIEW_FROM) REPORTS_DIR=$(VIEW_WORK)/$(1) $(3) \
+	NUM_CORES=$(VIEW_THREADS) ROUTE_THREADS=$(VIEW_THREADS) RESULTS_DIR=$(VIEW_FROM) REPORTS_DIR=$(VIEW_WORK)/$(1) \
+	MODE_SDC_STEM=$(VIEW_SDC_STEM) $(3) \
 	$(PNR) -exit flow/$(2).tcl 2>&1 | tee $(LOG_DIR)/views_$(1).log
 
 .PHONY: views check-views
@@ -279,7 +282,7 @@ $(VIEW_SPEF): $(call stamp,$(VIEW_FROM)/final.spef)
 $(VIEWS_DIR)/uoq.lef: $(call stamp,flow/views_abstract.tcl) $(call stamp,$(VIEW_FROM)/final.odb) $(call stamp,$(FLOW_FILES))
 	$(call view_session,abstract,views_abstract)
 
-$(VIEW_SDC): $(VIEWS_DIR)/uoq_%.sdc: $(call stamp,flow/views_sdc.tcl) $(call stamp,$(MODE_SDC_STEM)%.sdc) $(call stamp,$(SDC_TCL)) \
+$(VIEW_SDC): $(VIEWS_DIR)/uoq_%.sdc: $(call stamp,flow/views_sdc.tcl) $(call stamp,$(VIEW_SDC_STEM)%.sdc) $(call stamp,$(VIEW_SDC_TCL)) \
              $(call stamp,$(VIEW_FROM)/final.odb) $(call stamp,$(VIEW_SPEF)) $(call stamp,$(ROUTE_FILES))
 	$(call view_session,sdc_$*,views_sdc,CORNERS="$(VIEW_CORNERS)" VIEW_MODE=$*)
 
@@ -302,7 +305,7 @@ $(VIEW_SCAN): $(VIEWS_DIR)/uoq_scan%: $(call stamp,scripts/scan_description.py) 
 check-views: views
 	NUM_CORES=$(VIEW_THREADS) ROUTE_THREADS=$(VIEW_THREADS) python3 scripts/check_views.py --views $(VIEWS_DIR) \
 	  --layout $(VIEW_FROM)/final --corners "$(VIEW_CORNERS)" --modes "$(VIEW_MODES)" \
-	  --sdc-stem $(MODE_SDC_STEM) --timer "$(PNR) -exit" --work $(VIEW_WORK)/check
+	  --sdc-stem $(VIEW_SDC_STEM) --timer "$(PNR) -exit" --work $(VIEW_WORK)/check
 
 # A small picture of a stage for a run record or the README, such as
 # make small_picture PICTURE_STAGE=6_detail_place PICTURE_NAME=runs/trial_placement
@@ -343,24 +346,29 @@ ci_layout_1000:
 # Every result from the sources for both grades. Each grade's release is
 # built first: synthesis, each layout stage to GDS and the hold ECO on that
 # database (release 1.1 at 900 MHz, release 1.2's grade at 1.0 GHz). Release
-# 1.3 then adds the register-file clock gates to it as an ECO, with its GDS,
-# hand-off views and the patched RTL's synthesis. Each grade's ECO is judged
-# by a sign-off run, the project's own checks, the equivalence of its
-# netlist with the patched RTL and the check of its views, and the average
-# power over the whole workload of the released and the ECO's database is
-# measured and held to its bound. The grades build and are judged side by
-# side, each sign-off run with SIGNOFF_JOBS jobs, from one copy of the
-# patched sources made first. Every part runs even when
-# another fails, and the target fails if any did. A run with --record writes
-# runs/signoff.csv; a release run (--release) compares with it and cannot
-# write it. make signoff_1_2 judges release 1.2 as it was released, and make
-# signoff_1_0 release 1.0.
+# 1.3 adds the register-file clock gates to it as an ECO, with the patched
+# RTL's synthesis, and release 1.4 adds the spare-cell clusters to release
+# 1.3's database, each with its GDS and hand-off views. Each grade's release
+# 1.4 is judged by a sign-off run, the project's own checks, the equivalence
+# of its netlist with the patched RTL, the check of its views and of the
+# spares' reach, and the average power over the whole workload of release
+# 1.3 and of release 1.4, held to its bound. The grades build and are judged
+# side by side, each sign-off run with SIGNOFF_JOBS jobs, from one copy of the
+# patched sources made first. Every part runs even when another fails, and
+# the target fails if any did. A run with --record writes runs/signoff.csv; a
+# release run (--release) compares with it and cannot write it. make
+# signoff_1_3 judges release 1.3 as it was released, make signoff_1_2
+# release 1.2, and make signoff_1_0 release 1.0.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIG_900  = signoff/uoq_cg.toml
-SIGNOFF_CONFIG_1000 = signoff/uoq_cg_1000.toml
-SIGNOFF_OUT_900  = build/signoff/uoq-cg
-SIGNOFF_OUT_1000 = build/signoff/uoq-cg-1000
+SIGNOFF_CONFIG_900  = signoff/uoq_sp.toml
+SIGNOFF_CONFIG_1000 = signoff/uoq_sp_1000.toml
+SIGNOFF_OUT_900  = build/signoff/uoq-sp
+SIGNOFF_OUT_1000 = build/signoff/uoq-sp-1000
+CG_CONFIG_900  = signoff/uoq_cg.toml
+CG_CONFIG_1000 = signoff/uoq_cg_1000.toml
+CG_OUT_900  = build/signoff/uoq-cg
+CG_OUT_1000 = build/signoff/uoq-cg-1000
 RELEASED_CONFIG_900  = signoff/uoq_eco.toml
 RELEASED_CONFIG_1000 = signoff/uoq_1000.toml
 RELEASED_OUT_900  = build/signoff/uoq-eco
@@ -368,42 +376,58 @@ RELEASED_OUT_1000 = build/signoff/uoq-1000
 
 # AVERAGE POWER
 # The average over the whole workload run is measured by sign-off's power
-# check alone, in a configuration of its own (see its file), on the released
-# and on the ECO's database of each grade. The ECO must save at least a fifth
-# of the released figure, which release 1.2 put at 72.16 mW (900 MHz) and
-# 79.56 mW (1.0 GHz). The two measurements of a grade follow one another,
-# since each holds the whole workload's activity in memory beside the
-# grade's sign-off run. make average-released-1.0 measures release 1.0
-# alone, for the record of the power window.
-AVERAGE_RATIO = 0.80
-AVERAGE_BOUND_900  = 57.7
-AVERAGE_BOUND_1000 = 63.6
+# check alone, in a configuration of its own (see its file), on two
+# databases of a grade, and the later one is held to a share of the earlier
+# and to a bound. Release 1.3 must save at least a fifth of release 1.2's
+# figure (72.16 mW at 900 MHz and 79.56 mW at 1.0 GHz), and release 1.4 may
+# spend at most 1% more than release 1.3 (51.79 and 56.84 mW). The two
+# measurements of a grade follow one another, since each holds the whole
+# workload's activity in memory beside the grade's sign-off run. make
+# average-released-1.0 measures release 1.0 alone, for the record of the
+# power window.
+AVERAGE_RATIO_cg = 0.80
+AVERAGE_RATIO_sp = 1.01
+AVERAGE_BOUND_cg-900  = 57.7
+AVERAGE_BOUND_cg-1000 = 63.6
+AVERAGE_BOUND_sp-900  = 52.31
+AVERAGE_BOUND_sp-1000 = 57.41
+AVERAGE_BEFORE_cg = released
+AVERAGE_BEFORE_sp = cg
 AVERAGE_VARS_released-1.0  = design=design.json layout=build/pnr/final netlist=build/synth/uoq.v \
   sdc=constraints/uoq_func.sdc model=model/fakeregfile_64x64.v
 AVERAGE_VARS_released-900  = design=design.json layout=build/eco/final netlist=build/synth/uoq.v \
   sdc=constraints/uoq_func.sdc model=model/fakeregfile_64x64.v
 AVERAGE_VARS_cg-900        = design=designs/uoq_cg.json layout=build/cg/final netlist=build/cg/synth/uoq.v \
   sdc=constraints/uoq_cg/uoq_func.sdc model=build/cg_src/model/fakeregfile_64x64.v
+AVERAGE_VARS_sp-900        = design=designs/uoq_cg.json layout=build/sp/final netlist=build/cg/synth/uoq.v \
+  sdc=constraints/uoq_cg/uoq_func.sdc model=build/cg_src/model/fakeregfile_64x64.v
 AVERAGE_VARS_released-1000 = design=designs/uoq_1000.json layout=build/g1000/eco/final netlist=build/g1000/synth/uoq.v \
   sdc=constraints/uoq_1000/uoq_func.sdc model=model/fakeregfile_64x64.v
 AVERAGE_VARS_cg-1000       = design=designs/uoq_cg_1000.json layout=build/g1000/cg/final netlist=build/g1000/cg/synth/uoq.v \
   sdc=constraints/uoq_1000/uoq_func.sdc model=build/cg_src/model/fakeregfile_64x64.v
+AVERAGE_VARS_sp-1000       = design=designs/uoq_cg_1000.json layout=build/g1000/sp/final netlist=build/g1000/cg/synth/uoq.v \
+  sdc=constraints/uoq_1000/uoq_func.sdc model=build/cg_src/model/fakeregfile_64x64.v
 AVERAGE_JOBS ?= 2
 
-.PHONY: average_power_900 average_power_1000
 average-%:
 	signoff run signoff/uoq_average_power.toml --only power -j $(AVERAGE_JOBS) --out build/signoff/average-$* \
 	  -D variant=$* $(addprefix -D ,$(AVERAGE_VARS_$*))
 
-average_power_900 average_power_1000: average_power_%:
-	@status=0; \
-	$(MAKE) -k --no-print-directory average-released-$* average-cg-$* || status=1; \
-	python3 scripts/check_average_power.py --released build/signoff/average-released-$*/report.json \
-	  --eco build/signoff/average-cg-$*/report.json --ratio $(AVERAGE_RATIO) --bound $(AVERAGE_BOUND_$*) || status=1; \
+# For example make average_power_sp-900: release 1.3 and release 1.4 of the
+# 900 MHz grade, the second held to its share of the first and its bound.
+.PHONY: average_power_cg-900 average_power_cg-1000 average_power_sp-900 average_power_sp-1000
+average_power_cg-900 average_power_cg-1000 average_power_sp-900 average_power_sp-1000: average_power_%:
+	@status=0; before=$(AVERAGE_BEFORE_$(firstword $(subst -, ,$*)))-$(lastword $(subst -, ,$*)); \
+	$(MAKE) -k --no-print-directory average-$$before average-$* || status=1; \
+	python3 scripts/check_average_power.py --released build/signoff/average-$$before/report.json \
+	  --eco build/signoff/average-$*/report.json --ratio $(AVERAGE_RATIO_$(firstword $(subst -, ,$*))) \
+	  --bound $(AVERAGE_BOUND_$*) || status=1; \
 	exit $$status
 
-.PHONY: signoff signoff_1_2 signoff_1000 build_900 build_1000 release_900 release_1000 judge_900 judge_1000 \
-        judged_900 judged_1000 checked_900 checked_1000 released_900 released_1000
+.PHONY: signoff signoff_1_3 signoff_1_2 signoff_1000 build_900 build_1000 cg_build_900 cg_build_1000 \
+        release_900 release_1000 judge_900 judge_1000 cg_judge_900 cg_judge_1000 judged_900 judged_1000 \
+        cg_judged_900 cg_judged_1000 checked_900 checked_1000 cg_checked_900 cg_checked_1000 \
+        released_900 released_1000
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory cg_sources || status=1; \
@@ -412,36 +436,68 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "FAIL make signoff: see the sign-off reports and the own checks above"; fi; \
 	exit $$status
 
-# Each grade's release, then its clock-gating ECO.
+signoff_1_3:
+	@status=0; \
+	$(MAKE) --no-print-directory cg_sources || status=1; \
+	$(MAKE) -k -j 2 --no-print-directory cg_build_900 cg_build_1000 || status=1; \
+	$(MAKE) -k -j 2 --no-print-directory cg_judge_900 cg_judge_1000 || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL make signoff_1_3: see the sign-off reports and the own checks above"; fi; \
+	exit $$status
+
+# Each grade's release, then its clock-gating ECO, then its spares.
 release_900 release_1000: release_%:
 	$(MAKE) GRADE=$* synth
 	$(MAKE) GRADE=$* route
 	$(MAKE) GRADE=$* hold_eco hold_eco_gds
 
-build_900 build_1000: build_%: release_%
+cg_build_900 cg_build_1000: cg_build_%: release_%
 	$(MAKE) GRADE=$* cg_sources
 	$(MAKE) GRADE=$* cg_synth
 	$(MAKE) GRADE=$* cg_layout
 	$(MAKE) GRADE=$* cg_views
 
+build_900 build_1000: build_%: cg_build_%
+	$(MAKE) GRADE=$* sp_layout
+	$(MAKE) GRADE=$* sp_views
+
 # The sign-off run beside the other checks, which follow one another.
-judge_900 judge_1000: judge_%:
-	@status=0; \
-	$(MAKE) -k -j 2 --no-print-directory judged_$* checked_$* || status=1; \
-	if [ $$status -ne 0 ]; then echo "FAIL grade $*: see the sign-off report and the checks above"; fi; \
+judge_grade = @status=0; \
+	$(MAKE) -k -j 2 --no-print-directory $(1)judged_$(2) $(1)checked_$(2) || status=1; \
+	if [ $$status -ne 0 ]; then echo "FAIL grade $(2): see the sign-off report and the checks above"; fi; \
 	exit $$status
+
+judge_900 judge_1000: judge_%:
+	$(call judge_grade,,$*)
+
+cg_judge_900 cg_judge_1000: cg_judge_%:
+	$(call judge_grade,cg_,$*)
 
 judged_900 judged_1000: judged_%:
 	signoff run $(SIGNOFF_CONFIG_$*) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_$*)
 
+cg_judged_900 cg_judged_1000: cg_judged_%:
+	signoff run $(CG_CONFIG_$*) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(CG_OUT_$*)
+
 checked_900 checked_1000: checked_%:
+	@failed=""; \
+	$(MAKE) --no-print-directory GRADE=$* own-checks CHECK_NETLIST=$(GRADE_DIR_$*)/sp/final.v \
+	  CHECK_CHAINS=$(GRADE_DIR_$*)/sp/chains.txt CHECK_MODEL=$(CG_MODEL) CHECK_RTL="$(CG_RTL_FILES)" \
+	  || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory GRADE=$* sp_reach || failed="$$failed spare-reach"; \
+	$(MAKE) --no-print-directory GRADE=$* $(call sp_kept,$*) sp_equiv || failed="$$failed equivalence"; \
+	$(MAKE) --no-print-directory GRADE=$* $(call sp_kept,$*) sp_check_views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory average_power_sp-$* || failed="$$failed average-power"; \
+	if [ -n "$$failed" ]; then echo "FAIL grade $* checks:$$failed"; exit 1; fi; \
+	echo "PASS grade $* checks: own checks, spare reach, equivalence with the patched RTL, views, average power"
+
+cg_checked_900 cg_checked_1000: cg_checked_%:
 	@failed=""; \
 	$(MAKE) --no-print-directory GRADE=$* own-checks CHECK_NETLIST=$(GRADE_DIR_$*)/cg/final.v \
 	  CHECK_CHAINS=$(GRADE_DIR_$*)/cg/chains.txt CHECK_MODEL=$(CG_MODEL) CHECK_RTL="$(CG_RTL_FILES)" \
 	  || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory GRADE=$* $(call cg_kept,$*) cg_equiv || failed="$$failed equivalence"; \
 	$(MAKE) --no-print-directory GRADE=$* $(call cg_kept,$*) cg_check_views || failed="$$failed views"; \
-	$(MAKE) --no-print-directory average_power_$* || failed="$$failed average-power"; \
+	$(MAKE) --no-print-directory average_power_cg-$* || failed="$$failed average-power"; \
 	if [ -n "$$failed" ]; then echo "FAIL grade $* checks:$$failed"; exit 1; fi; \
 	echo "PASS grade $* checks: own checks, equivalence with the patched RTL, views, average power"
 
@@ -635,6 +691,15 @@ own-cases: $(CELL_MODELS) $(MBIST_PATTERN)
 	$(call expect_failure,python3 scripts/gate_timing_table.py --before tests/cases/gate_timing_unread.txt \
 	  --after tests/cases/gate_timing_unread.txt,clock-gate timing report with an unread slack,FAIL gate_timing_table: tests/cases/gate_timing_unread.txt:3 unread slack)
 	$(call expect_failure,python3 scripts/power_table.py "case:bank phase:tests/cases/power_table_no_vss.json",power table of a report without the VSS drop,FAIL power_table: tests/cases/power_table_no_vss.json has no drop of VSS)
+	$(call expect_failure,python3 scripts/check_spare_reach.py --def tests/cases/spare_reach_far.def --mix $(SPARE_MIX) \
+	  $(addprefix --lef ,$(SPARE_LEFS)),spare reach with a cell 25 um from the only cluster,FAIL check_spare_reach: 1 cells beyond 20.0 um)
+	$(call expect_failure,python3 scripts/check_spare_reach.py --def tests/cases/spare_reach_incomplete.def --mix $(SPARE_MIX) \
+	  $(addprefix --lef ,$(SPARE_LEFS)),spare reach with a cluster that lacks its flop,FAIL check_spare_reach: cluster 00 matches no kind of the mix)
+	$(call expect_failure,python3 scripts/spare_list.py tests/cases/spare_list_unplaced.def \
+	  $(OWN_DIR)/case_spares.csv,spare list of a DEF with an unplaced spare,FAIL spare_list: tests/cases/spare_list_unplaced.def:26: spare cell spare_00_AND2_0 is not placed)
+	$(call expect_failure,python3 scripts/spef_compare.py --before tests/cases/spef_compare_before.spef \
+	  --after tests/cases/spef_compare_after.spef \
+	  --changed tests/cases/spef_compare_changed.txt,parasitics of an untouched net with one resistor changed,FAIL spef_compare: 1 of 2 untouched nets differ)
 	$(MAKE) --no-print-directory cg_gate_cases
 	@echo "PASS own-cases: every check failed on its bad input"
 
@@ -741,10 +806,10 @@ cg_keep = $(addprefix -o ,$(CG_FINAL))
 cg_kept = $(addprefix -o $(GRADE_DIR_$(1))/cg/,final.odb final.def final.v final.gds final.spef chains.txt power_sources.toml)
 
 cg_views: $(CG_FINAL)
-	$(MAKE) $(cg_keep) views VIEW_FROM=$(CG_DIR) MODE_SDC_STEM=$(CG_SDC_STEM)
+	$(MAKE) $(cg_keep) views VIEW_FROM=$(CG_DIR) VIEW_SDC_STEM=$(CG_SDC_STEM)
 
 cg_check_views: $(CG_FINAL)
-	$(MAKE) $(cg_keep) check-views VIEW_FROM=$(CG_DIR) MODE_SDC_STEM=$(CG_SDC_STEM)
+	$(MAKE) $(cg_keep) check-views VIEW_FROM=$(CG_DIR) VIEW_SDC_STEM=$(CG_SDC_STEM)
 
 # The patched RTL is synthesized as the grade's netlist was, for the
 # equivalence of the ECO's netlist and for sign-off's.
@@ -806,3 +871,8 @@ cg_changes: $(CG_DIR)/final.def
 extract_layout:
 	ECO_FROM=$(EXTRACT_LAYOUT) ECO_TO=$(EXTRACT_LAYOUT) $(ECO_EXTRACTOR) eco/extract.tcl > $(EXTRACT_LAYOUT)_extract.log 2>&1 \
 	  || { tail -5 $(EXTRACT_LAYOUT)_extract.log; exit 1; }
+
+# SPARE CELLS
+# Release 1.4 adds spare-cell clusters to each grade's release 1.3 database
+# (see the file).
+include eco/spares.mk
