@@ -1,0 +1,124 @@
+include = ["signoff/uoq_1000.limits.toml", "signoff/uoq_power_sources.toml", "signoff/uoq_common.toml", "signoff/uoq_cg_macro.toml"]
+name = "uoq-sp-1000"
+design = "designs/uoq_cg_1000.json"
+
+# Release 1.4 at 1.0 GHz: spare-cell clusters added to release 1.3 as an ECO.
+# The netlist is the patched RTL's synthesis, as for release 1.3.
+[vars]
+layout = "build/g1000/sp/final"
+netlist = "build/g1000/cg/synth/uoq.v"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/uoq_1000/uoq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/uoq_1000/uoq_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/uoq_1000/uoq_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/uoq_1000/uoq_mbist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/uoq_1000/uoq_tap.sdc"]
+
+# SCAN PORTS AT THE CORE RATE
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "capture", "mbist", "tap"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture", "mbist", "tap"]
+output_ns = [0.0, 0.400]
+
+# SAME PLACES, PINS, TREE, NETLIST AND TOP STRAPS
+# Every cell, connection and clock sink of release 1.3 stays, and the spares
+# go into free sites.
+[frozen]
+start = "build/g1000/cg/final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
+layers = ["M8", "V8", "M9"]
+except = [
+  # spare cells and their tie nets, and the spare flops as new sinks of the
+  # clk tree's leaf nets
+  "spare_*",
+  # buffers of the fallback hold rounds
+  "hold1", "hold2", "hold3", "hold4", "hold5", "hold6", "hold7", "hold8", "hold9", "hold10",
+  "hold11", "hold12", "hold13", "hold14", "hold15", "hold16", "hold17", "hold18", "hold19",
+  "hold20", "hold21", "hold22", "hold23", "hold24", "hold25", "hold26", "hold27", "hold28",
+  "hold29", "hold30", "hold31", "hold32",
+  # the cells whose inputs those buffers now drive
+  "u_bank8.u_ram", "u_fill.stage1[587]$_DFF_P_", "u_fill.stage1[590]$_DFF_P_",
+  "u_fill.stage2[46]$_DFF_P_", "u_mbist.background[2]$_SDFFE_PP0P_",
+  "u_queue.u_rename_output.g_quarter[0].skid_uop_q[106]$_DFF_P_",
+  "u_queue.u_rename_output.g_quarter[0].skid_uop_q[111]$_DFF_P_",
+  "u_queue.u_rename_output.g_quarter[2].output_uop_q[22]$_DFF_P_",
+  "u_queue.u_rename_output.g_quarter[3].output_uop_q[117]$_DFF_P_",
+  "u_queue.u_rename_output.g_quarter[3].output_uop_q[179]$_DFF_P_",
+  "u_queue.u_rename_output.g_quarter[3].skid_uop_q[35]$_DFF_P_",
+  "u_queue.u_rename_output.g_quarter[3].skid_uop_q[84]$_DFF_P_",
+  "u_queue.u_staging.entry0[116]$_DFF_P_", "u_queue.u_staging.entry0[236]$_DFF_P_",
+  "u_queue.u_staging.entry0[239]$_DFF_P_", "u_queue.u_staging.entry0[244]$_DFF_P_",
+  "u_queue.u_staging.entry0[425]$_DFF_P_", "u_queue.u_staging.entry0[532]$_DFF_P_",
+  "u_queue.u_staging.entry0[80]$_DFF_P_", "u_queue.u_staging.entry1[1]$_DFF_P_",
+  "u_queue.u_staging.entry1[524]$_DFF_P_", "u_queue.u_window.g_place[15].payload_q[23]$_SDFF_PP0_",
+  "u_queue.u_window.g_place[15].payload_q[54]$_SDFF_PP0_",
+  "u_queue.u_window.g_place[15].payload_q[57]$_SDFF_PP0_",
+  "u_queue.u_window.g_place[15].payload_q[62]$_SDFF_PP0_",
+  "u_queue.u_window.g_place[18].payload_q[29]$_DFF_P_",
+  "u_queue.u_window.g_place[18].payload_q[51]$_DFF_P_",
+  "u_queue.u_window.g_place[4].payload_q[16]$_DFF_P_",
+  "u_queue.u_window.g_place[4].payload_q[50]$_DFF_P_",
+  "u_queue.u_window.g_place[4].payload_q[70]$_DFF_P_",
+  "u_queue.u_window.g_place[4].payload_q[8]$_DFF_P_",
+  "u_queue.u_window.g_place[9].payload_q[68]$_DFF_P_"
+]
+reason = "the spare cells and tie cells are new, and each spare flop's clock pin joins the nearest leaf net of the clk tree; those leaf nets, routed again, cost hold at FF, so the hold rounds add 32 buffers ahead of the inputs that fell under the 10 ps goal"
+
+# ECO GOALS
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+# Full-drain power may rise by the spares' leakage and the spare flops'
+# clock pins, at most 1% over release 1.3's under the same window.
+[[goal]]
+figure = "power_mw"
+max = 83.11
+
+# GENERATED VIEWS
+[[rebuilt]]
+committed = "signoff/uoq_1000_spares.csv"
+built = "build/g1000/sp/spares.csv"
+
+[[rebuilt]]
+committed = "signoff/uoq_power_sources.toml"
+built = "build/g1000/pnr/power_sources.toml"
+
+[[rebuilt]]
+committed = "signoff/uoq_1000_scan_chains.txt"
+built = "build/g1000/pnr/chains.txt"
+
+# EXTRA BENCH
+# The locked bench passes with a macro clock gate's enable tied high, since
+# only the macro sees the extra edges. This bench runs traffic and a core
+# reset with scan_en low, and the register-file model fails any wclk or rclk
+# edge without its enable in the gated-clock window. It does not count at a
+# release.
+[[extra_bench]]
+top = "macro_clock_gate_tb"
+files = ["tests/macro_clock_gate_tb.sv"]
+plusargs = ["+sram_gated_from_ns=20 +sram_gated_to_ns=2500"]
