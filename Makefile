@@ -261,7 +261,7 @@ VIEW_LIB = $(VIEW_CORNERS:%=$(VIEWS_DIR)/uoq_%.lib)
 VIEW_SCAN = $(VIEWS_DIR)/uoq_scan_chains.txt $(VIEWS_DIR)/uoq_scan.stil
 MODEL_SDC = $(VIEW_WORK)/uoq_func_model.sdc
 
-view_session = @mkdir -p $(VIEW_WORK)/$(1) $(LOG_DIR); \
+view_session = @mkdir -p $(VIEW_WORK)/$(1) $(LOG_DIR) $(VIEWS_DIR); \
 	NUM_CORES=$(VIEW_THREADS) ROUTE_THREADS=$(VIEW_THREADS) RESULTS_DIR=$(VIEW_FROM) REPORTS_DIR=$(VIEW_WORK)/$(1) \
 	MODE_SDC_STEM=$(VIEW_SDC_STEM) $(3) \
 	$(PNR) -exit flow/$(2).tcl 2>&1 | tee $(LOG_DIR)/views_$(1).log
