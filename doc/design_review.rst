@@ -404,3 +404,105 @@ was built, and is listed in the same form.
        grade's choice and layout are unchanged.
      - sign-off's ``electrical`` check of both ECO configurations in the
        release run; run record Release 1.3 clock gates
+
+Review of release 1.4
+---------------------
+
+The plan of release 1.4, the spare cells, was read against the
+requirements, the Design plan and the files and figures of release 1.3.
+Each row is a fault in the plan as first written, with the fix that the
+ECO is built with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 32 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - **Spare flop with a tied clock.** A spare SDFHx1 with its clock
+       pin tied is a register that no clock reaches. Sign-off's
+       ``constrained`` check fails on about 46 unclocked register pins,
+       one for each full cluster, in every mode.
+     - serious
+     - Each spare flop's clock pin joins the nearest qualifying leaf net
+       of the ``clk`` tree, one that clocks flops alone. D, SI and SE are
+       tied low. Spare flops carry no dont_touch, because a dont_touch
+       flop stops the tree builder.
+     - each spare configuration's ``constrained``, ``clocks`` and
+       ``frozen`` checks; the list of changed leaf nets in the run record
+       of release 1.4
+   * - **Rerouting takes the last picosecond of hold.** Release 1.3 keeps
+       11.06 ps of hold at FF at 900 MHz and 11.0 ps at 1.0 GHz, against 10 ps. Routing the spares in among the
+       released wires moves neighbouring nets and their coupling, and a
+       picosecond of change on a hold path fails the release.
+     - serious
+     - Held-wire routing. Only the nets that the spares change are routed,
+       and every other net keeps its wiring byte for byte. Hold is timed
+       in every mode at every corner before any repair. The hold rounds of
+       the release 1.1 ECO are a fallback, and a cell they add must be
+       named in the exceptions of the ``[frozen]`` table.
+     - the slack check at SS, TT and FF in every mode; the parasitics
+       comparison in the run record Release 1.4 spare cells
+   * - **Regular grid beside the pin channels.** A grid outside the pin
+       channels cannot keep every cell within 20 um of a whole cluster. A
+       cell in the middle of a pin channel is about 14 um from either end
+       of the macro row, before any distance along the row. A square grid
+       whose rows are within reach leaves the centres of its squares too
+       far, and a reach counted to the grid point leaves out the
+       cluster's own extent.
+     - serious
+     - One channel cluster at mid-height of the macro row in each of the
+       ten gaps. Elsewhere a staggered lattice of radius 14.5 um, which
+       keeps 5.5 um of the 20 um for the cluster's extent and its
+       distance to free sites (Design plan, section Spare cells).
+     - the project's own reach check on each final DEF, which must be seen
+       to fail on a bad input
+   * - **Spare mix cannot repair hold.** Every change so far needed hold
+       buffers (277 in release 1.1, 2 and 9 in release 1.3), but the
+       planned mix had one buffer and no delay cell. A fix made from
+       spares could not close the hold that it breaks.
+     - medium
+     - Three HB1xp67 in each full cluster and three in each channel
+       cluster.
+     - the spare list of each grade; the mix tables of the Design plan,
+       section Spare cells
+
+Two more faults were found while the ECO was built, and are listed in the
+same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 32 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - **Held M2 wires over a spare flop.** A spare SDFHx1 has M2 of its
+       own over most of its 1.35 um width, and the held M2 wiring above
+       fill is dense. A held wire that crosses a spare flop shorts the
+       flop's M2.
+     - medium
+     - Nets whose M2 crosses a spare flop, with 36 nm of clearance, are
+       released and routed again (60 nets at 900 MHz, 47 at 1.0 GHz).
+       The placement charges a flop site 0.5 um for each held M2 wire
+       above it, so the flops go where few wires cross.
+     - the parasitics comparison in the run record Release 1.4 spare cells, which
+       lists the released nets
+   * - **Pins shut in by held wires.** The router found no access point
+       for some spares' pins among the held wires.
+     - low
+     - A shut-in spare gives up its sites and the grid script places it
+       again, attempt by attempt, until none is shut in.
+     - the placement log of each grade
+
+In the build the fallback of the second row was needed in both grades.
+Every leaf net that gained a spare flop is routed again in full among the
+held wires, and its sinks arrive 1.4 to 9.8 ps later at FF at 900 MHz. The
+hold rounds added 43 buffers at 900 MHz and 32 at 1.0 GHz, named in the
+frozen tables with the cells they drive, and their router moved a few
+untouched nets, the 900 MHz clock root among them. The untouched nets keep
+their resistors up to the hold rounds, but their capacitance moved (run
+record Release 1.4 spare cells).

@@ -1222,6 +1222,388 @@ holds the ECO to 0.80 times the released figure and to 57.7 mW at
 900 MHz and 63.6 mW at 1.0 GHz. The macro power rests on the register
 file's typical-only view and is an estimate.
 
+Spare cells
+-----------
+
+A functional fix after release needs new cells, and without spares in the
+layout new cells mean new base-layer masks as well as metal. With spare
+cells already placed, a fix that fits in them is made by rewiring, and
+only the metal and via masks change. Release 1.4 adds
+clusters of spare cells to each grade's finished release 1.3 database as
+an ECO, with every cell of release 1.3 in its place.
+
+Mix
+~~~
+
+A full cluster covers the common gates of the netlist, a scan flop and
+hold buffers. Each function takes the drive that the release 1.3 netlist
+uses most, and every spare is LVT (``_ASAP7_75t_L``) like the logic. The
+counts in the reasons are cells of that kind in release 1.3 at 900 MHz.
+The mix is in ``eco/spare_mix.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 8 7 45
+
+   * - Cell
+     - Function
+     - Drive
+     - Flavour
+     - Count
+     - Reason
+   * - INVxp33
+     - inverter
+     - xp33
+     - LVT
+     - 1
+     - most used inverter (3,669)
+   * - INVx2
+     - inverter
+     - x2
+     - LVT
+     - 1
+     - a stronger inverter for a longer net or more loads
+   * - NAND2xp5
+     - 2-input NAND
+     - xp5
+     - LVT
+     - 2
+     - with the inverters, two NAND2 or two NOR2 give any two-input
+       function
+   * - NOR2xp33
+     - 2-input NOR
+     - xp33
+     - LVT
+     - 2
+     - as NAND2
+   * - AND2x2
+     - 2-input AND
+     - x2
+     - LVT
+     - 1
+     - most used AND2 (1,109)
+   * - OR2x2
+     - 2-input OR
+     - x2
+     - LVT
+     - 1
+     - most used OR2 (169). With AO22 it forms an AO221 (1,123 in the
+       netlist)
+   * - XNOR2xp5
+     - 2-input XNOR
+     - xp5
+     - LVT
+     - 1
+     - most used XNOR2 (323)
+   * - AO22x1
+     - AND-OR 2-2
+     - x1
+     - LVT
+     - 1
+     - with OR2 it forms an AO221
+   * - AO32x1
+     - AND-OR 3-2
+     - x1
+     - LVT
+     - 1
+     - the netlist's most used function (9,665)
+   * - OAI22xp33
+     - OR-AND-invert 2-2
+     - xp33
+     - LVT
+     - 1
+     - most used OAI22 (1,911)
+   * - BUFx2
+     - buffer
+     - x2
+     - LVT
+     - 1
+     - most used buffer (1,199)
+   * - HB1xp67
+     - hold buffer
+     - xp67
+     - LVT
+     - 3
+     - every change so far needed hold buffers (277 in release 1.1, 2 and
+       9 in release 1.3)
+   * - SDFHx1
+     - scan flop
+     - x1
+     - LVT
+     - 1
+     - the only scan flop drive the netlist uses widely (6,128)
+   * - TIELOx1
+     - tie low
+     - x1
+     - LVT
+     - 2
+     - one for each row of the cluster, so inputs are tied locally
+   * - **full cluster**
+     -
+     -
+     -
+     - **19**
+     - **6.21 um of row, 1.677 um2**
+
+A channel cluster sits in a macro pin channel. It carries gates, buffers
+and hold buffers but no flop, because a flop needs free M2 over about
+1.2 um (see Placement and routing) and the channels are narrow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 8 7 45
+
+   * - Cell
+     - Function
+     - Drive
+     - Flavour
+     - Count
+     - Reason
+   * - INVxp33
+     - inverter
+     - xp33
+     - LVT
+     - 1
+     - as in a full cluster
+   * - INVx2
+     - inverter
+     - x2
+     - LVT
+     - 1
+     - as in a full cluster
+   * - NAND2xp5
+     - 2-input NAND
+     - xp5
+     - LVT
+     - 1
+     - as in a full cluster
+   * - NOR2xp33
+     - 2-input NOR
+     - xp33
+     - LVT
+     - 1
+     - as NAND2
+   * - BUFx2
+     - buffer
+     - x2
+     - LVT
+     - 1
+     - as in a full cluster
+   * - HB1xp67
+     - hold buffer
+     - xp67
+     - LVT
+     - 3
+     - as in a full cluster
+   * - TIELOx1
+     - tie low
+     - x1
+     - LVT
+     - 1
+     - one tie serves the small cluster
+   * - **channel cluster**
+     -
+     -
+     -
+     - **9**
+     - **1.89 um of row, 0.510 um2**
+
+No spare is SLVT, so the SLVT share can only fall. The own SLVT check
+counts 1.25% of the 46,307 cells of the 900 MHz spare netlist, against
+1.28% of release 1.3's 45,300 and the 28% limit.
+
+Ties
+~~~~
+
+Every spare input is tied to the nearest TIELOx1 of its own cluster, on a
+net ``spare_CC_tie_N``, and every output is left open. A spare SDFHx1 has
+D, SI and SE tied low.
+
+A spare flop with its clock tied would be an unclocked register in every
+mode, which sign-off's ``constrained`` check fails. Its CLK therefore
+joins the nearest qualifying leaf net of the ``clk`` tree. A leaf net
+qualifies when it clocks flops alone, with no buffer, clock gate or macro
+on it. Leaf nets behind the design's own clock gates count.
+
+- A leaf net that also feeds a buffer or a clock gate passes the flop's
+  load on to a whole branch. In a trial, spare flops on such a net took
+  16.5 ps of hold at FF from the branch of the decode input's gates.
+- The ungated leaf nets alone left spare flops up to 59 um from a sink.
+  With the gated leaf nets included, the median distance is 1.6 um and the
+  worst 19.8 um at 900 MHz (2.1 and 20.3 um at 1.0 GHz).
+- Distances are measured on the sink positions of release 1.3 before any
+  spare is added, so that no spare flop joins a net only because an
+  earlier spare joined it.
+
+Grid
+~~~~
+
+Every standard cell must have a whole cluster within R = 20 um, counted
+Manhattan to the cluster's far corner. We keep an allowance A = 5.5 um of
+that for the cluster's own extent and for the distance from its grid
+point to the free sites in which it lands. The lattice radius is
+r = R - A = 14.5 um. The placed clusters measure up to 3.7 x 3.2 um, with
+their far corner up to 3.4 um from their centre, and a cluster's centre
+lies up to 7.0 um from its grid point where its flop had to move away
+from held wiring. The allowance does not cover both worst cases at once,
+so the reach is held on the final DEF by the project's own check. It
+found the farthest cell 19.58 um from a whole cluster at 900 MHz and
+18.82 um at 1.0 GHz (run record Release 1.4 spare cells).
+
+A ball of radius r in this metric is a diamond. Rows at a spacing s of at
+most r, with points 2r apart and alternate rows offset by r, cover the
+plane with radius r. A point between two rows lies between a point of one
+row and the offset point of the other, and its distances to the two add
+up to at most r + s. That is at most 2r, and one of the two is within r.
+
+Heights and places below are from the lower left corner of the core, as
+elsewhere in this plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Value
+   * - south of the macro row, y 0 to 57.78
+     - 5 rows at a spacing of 14.445 um (4 intervals, the fewest with a
+       spacing within 14.5 um), points every 29 um, alternate rows offset
+       by 14.5 um
+   * - rows without the offset
+     - points at x 0 to 145 end 24.1 um short of the core's east edge, so
+       each takes one more point at the edge (x 169.07)
+   * - north of the macro row, y 85.78 to 99.36
+     - 2 rows, at the macro top and the core top (13.58 um apart)
+   * - full clusters
+     - 3 x 7 + 2 x 6 = 33 south, 6 + 7 = 13 north, 46 in all
+   * - macro row, y 57.78 to 85.78
+     - one channel cluster at mid-height (y 71.78) at the centre of each
+       of the 10 gaps (west region, 8 pin channels, east region)
+   * - clusters
+     - 56 (46 full, 10 channel)
+   * - cells
+     - 46 x 19 + 10 x 9 = 964, 2.1% of the 45,300 instances
+   * - area
+     - 46 x 1.677 + 10 x 0.510 = 82.2 um2, 1.33% of the 6,175.6 um2 of
+       cell area
+   * - row length
+     - 46 x 6.21 + 10 x 1.89 = 304.6 um, against fill over about 23% of
+       the row length
+
+The lattice cannot serve the macro row. A cell in the middle of a pin
+channel is about 14 um from either end of the row (half the 28 um macro
+height), and with the distance along the row to a lattice point and the
+allowance, no open-area cluster reaches it. The channel clusters cover
+the gaps instead.
+
+The grid is computed by ``scripts/spare_grid.py``. The reach is checked on
+the final DEF by ``scripts/check_spare_reach.py``, which counts each
+cluster's placed extent.
+
+Names
+~~~~~
+
+Spares are named ``spare_CC_FUNCTION_N``:
+
+- ``CC`` is the two-digit cluster number, 00 to 55.
+- ``FUNCTION`` is one of INV, NAND2, NOR2, AND2, OR2, XNOR2, AO22, AO32,
+  OAI22, BUF, HB1, SDFH and TIELO.
+- ``N`` counts that function in the cluster from 0, so ``INV_0`` is the
+  INVxp33 and ``INV_1`` the INVx2.
+
+Tie nets are ``spare_CC_tie_N``. Spare gates and ties carry dont_touch, so
+that no repair step sizes, moves or removes them. Spare flops do not,
+because a dont_touch flop stops the tree builder.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Each cluster goes into the free sites nearest its grid point, with fill
+counted as free. The widest cell (the SDFHx1) is placed first and the rest
+are gathered round it. The flop has M2 of its own over most of its
+1.35 um width, and the held M2 wiring over fill is dense. A flop site
+therefore counts as 0.5 um farther from the grid point for each held M2
+wire above it.
+
+Only the nets that the spares change are routed. The other nets keep
+their wiring, and the release's timing with it.
+
+- The placed database is written as DEF. A scratch session reads it,
+  turns every net that the spares leave alone into special wiring, takes
+  out the wires of the changed nets (tie nets, and leaf nets that gained a
+  spare flop) and routes only those. Clock nets route on M4 to M7.
+- A net whose M2 crosses a spare flop, with 36 nm of clearance, cannot be
+  held, because its metal shorts the flop's own M2. It is released and
+  routed again (60 nets at 900 MHz, 47 at 1.0 GHz). A held net that the
+  router finds in a violation with a spare's net is released in the next
+  attempt.
+- A spare whose pins are shut in by held wires (no access point) gives up
+  its sites, and the grid script places it again. Attempts go on until
+  none is shut in (6 attempts in 2 min 10 s at 900 MHz, 5 in 1 min 20 s
+  at 1.0 GHz).
+- ``scripts/def_splice.py`` splices the routed nets' wiring from the
+  scratch DEF into the placed DEF, which keeps every other net's wiring
+  byte for byte. The result is read into the routed database, where spare
+  gates and ties get dont_touch.
+
+The stages are ``eco/spare_place.py``, ``eco/spares_route.tcl`` and
+``eco/spares_import.tcl``, run by ``make sp_layout`` into ``build/sp``
+and ``build/g1000/sp``. Every mode (func, shift, capture, mbist, tap) is
+then timed at SS, TT and FF. The hold rounds of the release 1.1 ECO run
+only if a check misses, as a fallback. They ran in both grades, because
+every leaf net that gained a spare flop is routed again in full among the
+held wires and its sinks arrive later (43 hold buffers at 900 MHz, 32 at
+1.0 GHz). Fill, the DRC check, extraction, GDS and the hand-off views
+follow as in release 1.3.
+
+Power and timing
+~~~~~~~~~~~~~~~~
+
+The spares' outputs are open and their inputs tied, so they add leakage,
+and the 46 spare flops add their clock pins on ``clk``. We bound both
+power figures to 1.01 times those of the release run of release 1.3, and
+the static drop stays within the limits of the earlier releases.
+
+==================================  ==============  ========  ========================
+Figure                              1.3             Bound     1.4
+==================================  ==============  ========  ========================
+full-drain power, 900 MHz           74.75 mW        75.50 mW  74.84 mW
+full-drain power, 1.0 GHz           82.29 mW        83.11 mW  82.39 mW
+average power, whole run, 900 MHz   51.79 mW        52.31 mW  51.87 mW
+average power, whole run, 1.0 GHz   56.84 mW        57.41 mW  56.93 mW
+static drop at full drain, 900 MHz  1.880%, 1.911%  2.4%      1.881%, 1.914%
+static drop at full drain, 1.0 GHz  1.996%, 1.950%  2.4%      2.003%, 1.952%
+==================================  ==============  ========  ========================
+
+The drops are given for VDD, then VSS. The drop at 1.25 times the
+scan-shift power stays within 3%.
+
+Hold must stay at 10 ps or more and setup at 0 or more in all five modes
+at SS, TT and FF. Release 1.3 at 900 MHz has +98.85 ps of setup at SS,
++319.3 ps at TT and +370.9 ps at FF, and 11.06 ps of hold at FF, 16.81 ps
+at TT and 25.10 ps at SS. At 1.0 GHz its setup is +97.3 ps at SS. The
+900 MHz grade therefore has 1.06 ps of hold to spare at FF, which is why
+the spares route among held wires and the hold rounds are only a
+fallback.
+
+==============  ===========  ===========  ===========  ===========
+Figure, ps      900 MHz 1.3  900 MHz 1.4  1.0 GHz 1.3  1.0 GHz 1.4
+==============  ===========  ===========  ===========  ===========
+setup, SS       +98.85       +89.66       +97.3        +94.87
+setup, TT       +319.3       +319.31      +222         +223.17
+setup, FF       +370.9       +370.70      +280         +279.26
+hold, FF        11.06        11.04        11.0         11.06
+hold, TT        16.81        16.13        17.2         17.25
+hold, SS        25.10        23.00        29.6         29.62
+==============  ===========  ===========  ===========  ===========
+
+The release 1.4 figures of both tables are from the record run of commit
+3c0c2ee (run record Release 1.4), and those of release 1.3 from its
+release run. Setup at SS lost 9.2 ps at 900 MHz. The worst path there now
+starts at a register of the decode input, whose gated leaf nets gained
+spare flops and clock their sinks 4 to 6 ps later at FF (run record
+Release 1.4 spare cells).
+
 Verification
 ------------
 

@@ -11,10 +11,10 @@ equivalence with the patched RTL (``make cg_equiv``), ``make
 check-views`` on its views and the average-power measurement of the
 released and the ECO database with its own check.
 
-.. image:: layout.png
+.. image:: r18_layout.png
 
 The 900 MHz ECO's finished layout, with the gates in red, drawn by
-``make cg_picture`` (README picture).
+``make cg_picture`` (the README picture of release 1.3).
 
 Runs
 ----
