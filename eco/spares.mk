@@ -104,9 +104,12 @@ sp_reach: $(SP_DIR)/final.def
 # RUN RECORD
 # The parasitics of every net that the spares left alone against release
 # 1.3's, the cells and nets that changed, and the layout with its clusters.
-sp_parasitics: $(SP_DIR)/final.spef
+# The nets whose pins the hold rounds changed or added count as changed.
+sp_parasitics: $(SP_DIR)/final.spef sp_changes
+	sed -n 's/^  \(added\|changed\) *\([^ :]*\): .*/\2/p' $(SP_DIR)/reports/eco_changes.txt > $(SP_DIR)/reports/pin_nets.txt
 	python3 scripts/spef_compare.py --wiring-only --before $(SP_START).spef --after $(SP_DIR)/final.spef \
-	  --changed $(SP_DIR)/placed.nets $(SP_DIR)/held_routed.released --report $(SP_DIR)/reports/parasitics.txt
+	  --changed $(SP_DIR)/placed.nets $(SP_DIR)/held_routed.released $(SP_DIR)/reports/pin_nets.txt \
+	  --report $(SP_DIR)/reports/parasitics.txt
 
 sp_changes: $(SP_DIR)/final.def
 	python3 scripts/eco_changes.py $(SP_START).def $(SP_DIR)/final.def | tee $(SP_DIR)/reports/eco_changes.txt

@@ -55,10 +55,10 @@ def main():
     print(f"Leaf nets with a spare flop, clock arrival of their sinks at {args.corner}, ps after minus before")
     print(f"{'leaf net':<48} {'sinks':>5} {'spares':>6} {'min':>7} {'max':>7} {'mean':>7}")
     for net in sorted(nets, key=lambda name: (len(name), name)):
-        shifts = [1e3 * value for value in nets[net]]
+        shifts = nets[net]
         print(f"{net:<48} {len(shifts):>5} {added[net]:>6} {min(shifts):>7.2f} {max(shifts):>7.2f} "
               f"{sum(shifts) / len(shifts):>7.2f}")
-    every = [1e3 * value for values in nets.values() for value in values]
+    every = [value for values in nets.values() for value in values]
     print(f"{'all':<48} {len(every):>5} {sum(added.values()):>6} {min(every):>7.2f} {max(every):>7.2f} "
           f"{sum(every) / len(every):>7.2f}")
 
