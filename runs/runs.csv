@@ -27,3 +27,7 @@ r17_record_900,5621251,signoff,24,32803,0.099,0,0.011,,0,6175.5,"clock-gating EC
 r18_release_900,217e8c3,signoff,24,32803,0.099,0,0.011,,0,6175.6,"release 1.3 at 900 MHz, make signoff --release from a clean checkout: SIGNOFF PASS uoq-cg, 31 checks with record 19 of 19; own checks, equivalence, views pass; average power 51.79 mW against 72.16; 88 min 20 s for both grades"
 r18_release_1000,217e8c3,signoff,24,32883,0.097,0,0.011,,0,6279.8,"release 1.3 at 1.0 GHz, same release run: SIGNOFF PASS uoq-cg-1000, 31 checks with record 19 of 19; own checks, equivalence, views pass; average power 56.84 mW against 79.56; final DEF equal to the record run's"
 r16_window_full,217e8c3,signoff,24,,,,,,0,,"releases 1.0, 1.1 and the 1.2 grade judged in full under the full-drain window on the release run's rebuilt databases: SIGNOFF PASS uoq (30), uoq-eco (31) and uoq-1000 (31), record 19 of 19 each; 74.885, 74.931 and 82.486 mW"
+r19_spares_900,3c0c2ee,spare_eco,24,32803,0.081,0,0.011,,0,6260.3,"spare-cell ECO at 900 MHz in the working build, timed by the hold rounds' timer: 56 clusters and 964 spares on release 1.3's database, new nets routed among held wires in 6 attempts; FF hold 6.44 ps before repair, 43 hold buffers of the fallback rounds; untouched nets keep their resistors up to the rounds, capacitance moved on 20,916"
+r19_spares_1000,3c0c2ee,spare_eco,24,32883,0.097,0,0.011,,0,6363.9,"spare-cell ECO at 1.0 GHz in the working build, same timer: 964 spares in 5 attempts; FF hold 7.46 ps before repair, 32 hold buffers; final DEF equal to the record run's"
+r20_record_900,3c0c2ee,signoff,24,32803,0.090,0,0.011,,0,6260.3,"release 1.4 at 900 MHz, make signoff --record from a clean checkout: SIGNOFF PASS uoq-sp, 30 checks; own checks, spare reach (19.58 um), equivalence, views pass; 74.84 mW full drain, average 51.87 mW against 51.79; make exit 1 from the views folder race at 1.0 GHz"
+r20_record_1000,3c0c2ee,signoff,24,32883,0.095,0,0.011,,0,6363.9,"release 1.4 at 1.0 GHz, same record run: SIGNOFF PASS uoq-sp-1000, 30 checks; own checks, spare reach (18.82 um), equivalence, views pass; 82.39 mW full drain, average 56.93 mW against 56.84; 64 min 45 s for both grades"
