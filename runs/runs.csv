@@ -31,3 +31,5 @@ r19_spares_900,3c0c2ee,spare_eco,24,32803,0.081,0,0.011,,0,6260.3,"spare-cell EC
 r19_spares_1000,3c0c2ee,spare_eco,24,32883,0.097,0,0.011,,0,6363.9,"spare-cell ECO at 1.0 GHz in the working build, same timer: 964 spares in 5 attempts; FF hold 7.46 ps before repair, 32 hold buffers; final DEF equal to the record run's"
 r20_record_900,3c0c2ee,signoff,24,32803,0.090,0,0.011,,0,6260.3,"release 1.4 at 900 MHz, make signoff --record from a clean checkout: SIGNOFF PASS uoq-sp, 30 checks; own checks, spare reach (19.58 um), equivalence, views pass; 74.84 mW full drain, average 51.87 mW against 51.79; make exit 1 from the views folder race at 1.0 GHz"
 r20_record_1000,3c0c2ee,signoff,24,32883,0.095,0,0.011,,0,6363.9,"release 1.4 at 1.0 GHz, same record run: SIGNOFF PASS uoq-sp-1000, 30 checks; own checks, spare reach (18.82 um), equivalence, views pass; 82.39 mW full drain, average 56.93 mW against 56.84; 64 min 45 s for both grades"
+r20_release_900,a5a4a5c,signoff,24,32803,0.090,0,0.011,,0,6260.3,"release 1.4 at 900 MHz, make signoff --release from a clean checkout: SIGNOFF PASS uoq-sp, 31 checks with record 19 of 19; own checks, spare reach, equivalence, views pass; average power 51.87 mW against 51.79; 69 min 40 s for both grades"
+r20_release_1000,a5a4a5c,signoff,24,32883,0.095,0,0.011,,0,6363.9,"release 1.4 at 1.0 GHz, same release run: SIGNOFF PASS uoq-sp-1000, 31 checks with record 19 of 19; own checks, spare reach, equivalence, views pass; average power 56.93 mW against 56.84; final DEF equal to the record run's"
