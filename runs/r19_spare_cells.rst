@@ -8,9 +8,11 @@ came to its form, its cells and nets, its timing before and after, the
 parasitics of the nets it left alone and the clock arrival on the leaf
 nets that gained a spare flop. The figures are from ``make sp_layout`` and
 the report targets below on the working build of commit 3c0c2ee, in
-``build/sp`` for 900 MHz and ``build/g1000/sp`` for 1.0 GHz. The record
-run of the same commit rebuilt both grades from an empty folder (run
-record Release 1.4), and its sign-off figures are given there.
+``build/sp`` for 900 MHz and ``build/g1000/sp`` for 1.0 GHz. The
+parasitics and leaf-arrival tables were made with the report targets as
+they stand from commit 95a8aeb. The record and release runs rebuilt both
+grades from an empty folder with the same final DEFs (run record Release
+1.4), and their sign-off figures are given there.
 
 .. image:: r19_layout.png
 
