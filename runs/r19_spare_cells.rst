@@ -94,16 +94,16 @@ that sign-off uses, one corner loaded. Release 1.3 is the grade's
 final one. All five modes were timed at each corner; the functional mode
 is shown, and the lowest hold of any mode equals it in every column.
 
-==============  ========  ===============  ========  ========  ===============  ========
-Figure          900, 1.3  900, 1.4 before  900, 1.4  1000,1.3  1000, 1.4 before 1000,1.4
-==============  ========  ===============  ========  ========  ===============  ========
-hold FF         11.05     6.44             11.05     11.06     7.46             11.08
-hold TT         16.81     16.03            16.58     17.26     15.57            17.26
-hold SS         25.63     22.62            22.23     29.63     24.65            29.63
-setup SS        90.13     80.95            80.99     97.34     96.89            96.70
-setup TT        295.35    295.98           296.01    221.89    223.10           223.00
-setup FF        353.21    353.91           353.96    271.07    271.45           270.57
-==============  ========  ===============  ========  ========  ===============  ========
+=========  ========  ===============  ========  =========  ================  =========
+Figure     900, 1.3  900, 1.4 before  900, 1.4  1000, 1.3  1000, 1.4 before  1000, 1.4
+=========  ========  ===============  ========  =========  ================  =========
+hold FF    11.05     6.44             11.05     11.06      7.46              11.08
+hold TT    16.81     16.03            16.58     17.26      15.57             17.26
+hold SS    25.63     22.62            22.23     29.63      24.65             29.63
+setup SS   90.13     80.95            80.99     97.34      96.89             96.70
+setup TT   295.35    295.98           296.01    221.89     223.10            223.00
+setup FF   353.21    353.91           353.96    271.07     271.45            270.57
+=========  ========  ===============  ========  =========  ================  =========
 
 The hold rounds added 43 HB1xp67 at 900 MHz (39 in the first functional
 round and 4 in the BIST mode) and 32 at 1.0 GHz, each ahead of one end

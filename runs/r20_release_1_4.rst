@@ -134,20 +134,21 @@ Databases
 ---------
 
 The final DEFs of the record run, by sha256, against the working build of
-the same commit and against the release run of release 1.3:
+the same commit, the release run of release 1.3 and the release run of
+release 1.4:
 
-===========================  ================  ====================================
-DEF                          sha256 (start)    Same as
-===========================  ================  ====================================
-``build/pnr/final.def``      170f1b3caf021adf  working build; release run of 1.3
-``build/eco/final.def``      23ad9d67f1432da4  working build; release run of 1.3
-``build/cg/final.def``       e17f7ebbc26c84f4  working build; release run of 1.3
-``build/sp/final.def``       72d02966b114529e  working build
-``build/g1000/pnr/final.def`` 6988713b9b292b46  working build; release run of 1.3
-``build/g1000/eco/final.def`` f41b28d9c38e8008  working build; release run of 1.3
-``build/g1000/cg/final.def`` 6f9a005c5a29c70d  working build; release run of 1.3
-``build/g1000/sp/final.def`` 8a78bf7b4638ce80  working build
-===========================  ================  ====================================
+=============================  ================  ==========================================
+DEF                            sha256 (start)    Same as
+=============================  ================  ==========================================
+``build/pnr/final.def``        170f1b3caf021adf  working build; release runs of 1.3 and 1.4
+``build/eco/final.def``        23ad9d67f1432da4  working build; release runs of 1.3 and 1.4
+``build/cg/final.def``         e17f7ebbc26c84f4  working build; release runs of 1.3 and 1.4
+``build/sp/final.def``         72d02966b114529e  working build; release run of 1.4
+``build/g1000/pnr/final.def``  6988713b9b292b46  working build; release runs of 1.3 and 1.4
+``build/g1000/eco/final.def``  f41b28d9c38e8008  working build; release runs of 1.3 and 1.4
+``build/g1000/cg/final.def``   6f9a005c5a29c70d  working build; release runs of 1.3 and 1.4
+``build/g1000/sp/final.def``   8a78bf7b4638ce80  working build; release run of 1.4
+=============================  ================  ==========================================
 
 The final DEFs of releases 1.0 to 1.3 are unchanged by the mend of the
 views' constraint stem.
