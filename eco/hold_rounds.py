@@ -36,6 +36,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--check-first", action="store_true",
                         help="time every corner and mode before any repair, and repair only those that miss")
+    parser.add_argument("--check-target", type=float,
+                        help="hold slack in ps that the first check holds each corner and mode to; --target if not given")
     args = parser.parse_args()
 
     work = args.dir
@@ -72,7 +74,7 @@ def main():
         shutil.copyfile(args.start + suffix, current.with_suffix(suffix))
     extract(current)
 
-    def check_all(layout, name):
+    def check_all(layout, name, goal):
         with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
             futures = {pool.submit(session, corner, mode, layout, work / "unused",
                                    logs / f"{name}_{corner}_{mode}.log", True): (corner, mode)
@@ -82,17 +84,18 @@ def main():
                  for (corner, mode), line in sorted(results.items())]
         (work / f"{name}.txt").write_text(f"layout {layout.name}\n" + "\n".join(lines) + "\n")
         print("\n".join(lines), flush=True)
-        return [key for key in scenarios if float(results[key][2]) < args.target or float(results[key][3]) < 0]
+        return [key for key in scenarios if float(results[key][2]) < goal or float(results[key][3]) < 0]
 
     step = 0
     failing = scenarios
     if args.check_first:
         # FIRST CHECK
-        failing = check_all(current, "check0")
+        goal = args.target if args.check_target is None else args.check_target
+        failing = check_all(current, "check0", goal)
         if not failing:
             for suffix in (".odb", ".def", ".spef"):
                 shutil.copyfile(current.with_suffix(suffix), (work / "hold").with_suffix(suffix))
-            print(f"PASS hold_rounds: {len(scenarios)} corners and modes at or above {args.target} ps hold and 0 setup "
+            print(f"PASS hold_rounds: {len(scenarios)} corners and modes at or above {goal} ps hold and 0 setup "
                   "with no repair")
             return
     for repair_pass in range(1, args.passes + 1):
@@ -113,7 +116,7 @@ def main():
 
         # CHECK
         # Every corner and mode timed again on the final wires.
-        failing = check_all(current, f"check{repair_pass}")
+        failing = check_all(current, f"check{repair_pass}", args.target)
         if not failing:
             break
 

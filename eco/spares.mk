@@ -8,8 +8,7 @@ SP_START = $(CG_DIR)/final
 SPARE_MIX = eco/spare_mix.txt
 SPARE_REACH = 20
 SPARE_ALLOWANCE = 5.5
-SPARE_ATTEMPTS = 16
-export SPARE_CLOCK_LAYERS = M4-M7
+SPARE_ATTEMPTS = 24
 SPARE_LEFS = $(SC_LEF) $(ADDITIONAL_LEFS)
 SPARE_SCRIPTS = eco/spare_place.py scripts/spare_grid.py eco/spares.tcl eco/spares_route.tcl $(SPARE_MIX)
 sp_env = REPORTS_DIR=$(SP_DIR)/reports ECO_DIR=$(SP_DIR) MODE_SDC_STEM=$(CG_SDC_STEM)
@@ -26,12 +25,13 @@ $(SP_DIR)/held_routed.def: $(call stamp,$(SPARE_SCRIPTS) $(SP_START).odb $(SP_ST
 	$(sp_env) python3 eco/spare_place.py --start $(SP_START) --dir $(SP_DIR) --grid "$(spare_grid)" \
 	  --timer "$(PNR) -exit" --rounds $(SPARE_ATTEMPTS) 2>&1 | tee $(SP_DIR)/spare_place.log
 
-$(SP_DIR)/placed.def $(SP_DIR)/placed.nets $(SP_DIR)/held_routed.released: $(SP_DIR)/held_routed.def ;
+$(SP_DIR)/placed.def $(SP_DIR)/placed.nets $(SP_DIR)/held_routed.branches: $(SP_DIR)/held_routed.def ;
 
-# Only the routed nets' wiring is taken from the scratch session.
+# Only the new nets' wiring is taken from the scratch session, and each
+# branch's wiring is added to its leaf net's.
 $(SP_DIR)/spliced.def: $(call stamp,scripts/def_splice.py $(SP_DIR)/held_routed.def)
 	python3 scripts/def_splice.py --into $(SP_DIR)/placed.def --routed $(SP_DIR)/held_routed.def \
-	  --nets $(SP_DIR)/placed.nets $(SP_DIR)/held_routed.released --out $@
+	  --nets $(SP_DIR)/placed.nets --branches $(SP_DIR)/held_routed.branches --out $@
 
 sp_route: $(SP_DIR)/routed.odb
 $(SP_DIR)/routed.odb: $(call stamp,eco/spares_import.tcl $(SP_DIR)/spliced.def) $(call stamp,$(FLOW_FILES))
@@ -42,12 +42,14 @@ $(SP_DIR)/routed.def: $(SP_DIR)/routed.odb ;
 
 # TIMING
 # Every mode and corner is timed first, and the hold rounds of the hold ECO
-# repair only those that miss.
+# are the fallback: they run only where a mode misses the goal of
+# SPARE_HOLD_GOAL ps, and then repair to ECO_HOLD_MARGIN.
+SPARE_HOLD_GOAL = 10
 sp_hold: $(SP_DIR)/hold.odb
 $(SP_DIR)/hold.odb: $(call stamp,$(SP_DIR)/routed.odb $(SP_DIR)/routed.def) $(call stamp,$(ECO_SCRIPTS)) \
                     $(call stamp,$(wildcard $(CG_SDC_STEM)*.sdc) $(SDC_TCL)) $(call stamp,$(ROUTE_FILES))
 	@mkdir -p $(SP_DIR)/reports
-	$(sp_env) python3 eco/hold_rounds.py --check-first --start $(SP_DIR)/routed --dir $(SP_DIR) \
+	$(sp_env) python3 eco/hold_rounds.py --check-first --check-target $(SPARE_HOLD_GOAL) --start $(SP_DIR)/routed --dir $(SP_DIR) \
 	  --corners "$(ECO_CORNERS)" --modes "$(ECO_MODES)" --rounds $(ECO_ROUNDS) --target $(ECO_HOLD_MARGIN) \
 	  --timer "$(PNR) -exit" --extractor "$(ECO_EXTRACTOR)" 2>&1 | tee $(SP_DIR)/hold_rounds.log
 
@@ -105,11 +107,24 @@ sp_reach: $(SP_DIR)/final.def
 # The parasitics of every net that the spares left alone against release
 # 1.3's, the cells and nets that changed, and the layout with its clusters.
 # The nets whose pins the hold rounds changed or added count as changed.
+# The first comparison holds the untouched nets to their resistors and
+# reports the capacitance that the ECO's wires beside them add; the second
+# extracts the ECO's layout with the spares' nets set back to release 1.3's
+# wiring, or none, and holds every untouched net to release 1.3's
+# parasitics exactly, so that the new wires alone account for the moved
+# capacitance.
 sp_parasitics: $(SP_DIR)/final.spef sp_changes
 	sed -n 's/^  \(added\|changed\) *\([^ :]*\): .*/\2/p' $(SP_DIR)/reports/eco_changes.txt > $(SP_DIR)/reports/pin_nets.txt
 	python3 scripts/spef_compare.py --wiring-only --before $(SP_START).spef --after $(SP_DIR)/final.spef \
-	  --changed $(SP_DIR)/placed.nets $(SP_DIR)/held_routed.released $(SP_DIR)/reports/pin_nets.txt \
+	  --changed $(SP_DIR)/placed.nets $(SP_DIR)/reports/pin_nets.txt \
 	  --report $(SP_DIR)/reports/parasitics.txt
+	python3 scripts/def_restore.py --def $(SP_DIR)/final.def --earlier $(SP_START).def \
+	  --nets $(SP_DIR)/placed.nets $(SP_DIR)/reports/pin_nets.txt --out $(SP_DIR)/restored.def
+	ECO_FROM=$(SP_DIR)/restored ECO_TO=$(SP_DIR)/restored $(ECO_EXTRACTOR) eco/extract.tcl \
+	  > $(SP_DIR)/logs/restored_extract.log 2>&1 || { tail -5 $(SP_DIR)/logs/restored_extract.log; exit 1; }
+	python3 scripts/spef_compare.py --before $(SP_START).spef --after $(SP_DIR)/restored.spef \
+	  --changed $(SP_DIR)/placed.nets $(SP_DIR)/reports/pin_nets.txt \
+	  --report $(SP_DIR)/reports/parasitics_restored.txt
 
 sp_changes: $(SP_DIR)/final.def
 	python3 scripts/eco_changes.py $(SP_START).def $(SP_DIR)/final.def | tee $(SP_DIR)/reports/eco_changes.txt

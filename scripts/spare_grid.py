@@ -2,6 +2,7 @@
 """Place the spare-cell clusters at their grid points in the free sites of a finished layout."""
 
 import argparse
+import bisect
 import math
 import pathlib
 import re
@@ -15,11 +16,13 @@ def fail(message):
 
 # INPUTS
 def read_sizes(paths):
+    """Sizes and classes of the cells, and the M2 rectangles, pins and obstructions, of each cell that has some."""
     sizes = {}
     classes = {}
-    m2_cells = set()
+    m2_cells = {}
     for path in paths:
         macro = None
+        layer = None
         for line in pathlib.Path(path).read_text().splitlines():
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
@@ -28,8 +31,10 @@ def read_sizes(paths):
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif macro and len(words) >= 2 and words[0] == "CLASS":
                 classes[macro] = words[1]
-            elif macro and len(words) >= 2 and words[0] == "LAYER" and words[1] == "M2":
-                m2_cells.add(macro)
+            elif macro and len(words) >= 2 and words[0] == "LAYER":
+                layer = words[1]
+            elif macro and layer == "M2" and len(words) >= 5 and words[0] == "RECT":
+                m2_cells.setdefault(macro, []).append(tuple(float(value) for value in words[1:5]))
     return sizes, classes, m2_cells
 
 
@@ -76,7 +81,8 @@ def read_def(path):
 
 
 def m2_shapes(text):
-    """Wires, via pads and patches of the routed nets on M2, as boxes."""
+    """Boxes of the routed nets that a cell with M2 of its own must keep clear of: M2 wires, pads and patches as
+    'M2', and M1 wires and the M1 pads of V1 vias as 'M1'."""
     start = text.find("\nNETS ")
     end = text.find("\nEND NETS")
     if start < 0 or end < 0:
@@ -96,16 +102,18 @@ def m2_shapes(text):
             points.append((x, y))
             index = close + 1
         rest = words[index:]
-        if layer == "M2" and len(points) >= 2:
+        if layer in ("M1", "M2") and len(points) >= 2:
             for (x0, y0), (x1, y1) in zip(points, points[1:]):
-                boxes.append((min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
+                boxes.append((layer, min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
         if rest and rest[0] in ("VIA12", "VIA23") and points:
             x, y = points[-1]
-            boxes.append((x - 14, y - 9, x + 14, y + 9))
-        if layer == "M2" and rest and rest[0] == "RECT" and points:
+            boxes.append(("M2", x - 14, y - 9, x + 14, y + 9))
+            if rest[0] == "VIA12":
+                boxes.append(("M1", x - 9, y - 14, x + 9, y + 14))
+        if layer in ("M1", "M2") and rest and rest[0] == "RECT" and points:
             x, y = points[-1]
             dx0, dy0, dx1, dy1 = (int(value) for value in rest[2:8] if value not in "()")
-            boxes.append((x + dx0, y + dy0, x + dx1, y + dy1))
+            boxes.append((layer, x + dx0, y + dy0, x + dx1, y + dy1))
     return boxes
 
 
@@ -187,44 +195,44 @@ def free_intervals(rows, components, sizes, units, excluded, wires, clearance):
     return free
 
 
-def wire_counts(rows, wires, row_height, clearance):
-    """For each row, the wires over each site and the wires that begin at it, as prefix sums."""
-    origin = min(row[1] for row in rows)
-    step = rows[0][4]
-    sites = (max(row[2] for row in rows) - origin) // step + 1
+def row_wires(rows, wires, row_height):
+    """The boxes over each row, sorted by their left edge, with the longest box of the row."""
     row_ys = sorted({row[0] for row in rows})
-    cover = {y: [0] * (sites + 1) for y in row_ys}
-    starts = {y: [0] * (sites + 1) for y in row_ys}
-    for x0, y0, x1, y1 in wires:
-        first = max(0, (x0 - clearance - origin) // step)
-        last = min(sites - 1, (x1 + clearance - origin) // step)
-        if first > last:
-            continue
-        for row_y in row_ys[max(0, (y0 - row_ys[0]) // row_height - 1):]:
+    found = {y: [] for y in row_ys}
+    for layer, x0, y0, x1, y1 in wires:
+        first = max(0, (y0 - row_ys[0]) // row_height - 1)
+        for row_y in row_ys[first:]:
             if row_y >= y1:
                 break
             if row_y + row_height <= y0:
                 continue
-            starts[row_y][first] += 1
-            cover[row_y][first] += 1
-            cover[row_y][last + 1] -= 1
-    for row_y in row_ys:
-        running = 0
-        for index in range(sites + 1):
-            running += cover[row_y][index]
-            cover[row_y][index] = running
-        total = 0
-        for index in range(sites + 1):
-            total += starts[row_y][index]
-            starts[row_y][index] = total
-    return origin, step, cover, starts
+            found[row_y].append((x0, x1, y0, y1, layer))
+    crossing = {}
+    for row_y, boxes in found.items():
+        boxes.sort()
+        crossing[row_y] = ([box[0] for box in boxes], boxes, max((box[1] - box[0] for box in boxes), default=0))
+    return crossing
 
 
-def wires_over(crossing, row_y, x0, x1):
-    origin, step, cover, starts = crossing
-    first = (x0 - origin) // step
-    last = (x1 - 1 - origin) // step
-    return cover[row_y][first] + starts[row_y][last] - starts[row_y][first]
+def conflicts(crossing, row_y, x, width, height, orient, shapes, clearance, units):
+    """Held boxes that the cell's own M2 would short or come too near, and held M1 over the cell."""
+    lefts, boxes, longest = crossing[row_y]
+    own = []
+    for rx0, ry0, rx1, ry1 in shapes:
+        if orient == "FS":
+            ry0, ry1 = height / units - ry1, height / units - ry0
+        own.append((x + round(rx0 * units), row_y + round(ry0 * units), x + round(rx1 * units), row_y + round(ry1 * units)))
+    count = 0
+    for index in range(bisect.bisect_left(lefts, x - longest - clearance), bisect.bisect_right(lefts, x + width + clearance)):
+        x0, x1, y0, y1, layer = boxes[index]
+        if x1 + clearance <= x or x0 - clearance >= x + width:
+            continue
+        if layer == "M1":
+            count += x1 > x and x0 < x + width and y1 > row_y and y0 < row_y + height
+        else:
+            count += any(x0 - clearance < ox1 and x1 + clearance > ox0 and y0 < oy1 and y1 > oy0
+                         for ox0, oy0, ox1, oy1 in own)
+    return count
 
 
 def place_cluster(number, kind, point, mix, sizes, free, crossing, m2_cells, row_height, units, clearance):
@@ -257,14 +265,17 @@ def place_cluster(number, kind, point, mix, sizes, free, crossing, m2_cells, row
                     continue
                 candidates = [x]
                 if cell in m2_cells:
-                    # A cell with its own M2 shorts any held wire above it, so
-                    # each wire it lies under costs half a micron of distance.
+                    # A cell with M2 of its own shorts a held M2 wire on its
+                    # tracks and any held M1 over it, and no held net is
+                    # routed again for a spare, so each such wire costs a
+                    # millimetre of distance.
                     first = row_x0 + -(-(left - row_x0) // step) * step
                     candidates = range(int(first), int(right - width) + 1, step)
                 for x in candidates:
                     distance = abs(x + width / 2 - px) + abs(centre_y - py)
                     if cell in m2_cells:
-                        distance += units / 2 * wires_over(crossing, row_y, x, x + width)
+                        distance += 1000 * units * conflicts(crossing, row_y, x, width, row_height, orient,
+                                                             m2_cells[cell], clearance, units)
                     if best is None or distance < best[0]:
                         best = (distance, (row_y, row_x0), index, int(x), orient)
         if best is None:
@@ -292,6 +303,8 @@ def main():
     parser.add_argument("--exclude", help="sites where the router found a spare's pins shut in: row y, x from, x to")
     parser.add_argument("--clearance", type=int, default=36,
                         help="DEF units kept between a spare and the M2 wiring of the nets that stay")
+    parser.add_argument("--margin", type=float, default=0.25, help="um of the reach kept when adding fill-in clusters")
+    parser.add_argument("--most-extra", type=int, default=24, help="most fill-in clusters")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -318,16 +331,78 @@ def main():
             if line.strip():
                 excluded.append(tuple(int(value) for value in line.split()))
     free = free_intervals(rows, components, sizes, units, excluded, [], 0)
-    crossing = wire_counts(rows, wires, row_height, args.clearance)
+    crossing = row_wires(rows, wires, row_height)
     lines = [f"# cluster kind point_x point_y instance cell x y orient x_end (DEF units of {units} per um)"]
-    for number, (kind, x, y) in enumerate(points):
-        for name, cell, cx, cy, orient, end in place_cluster(number, kind, (x, y), mix, sizes, free, crossing, m2_cells,
-                                                             row_height, units, args.clearance):
+
+    # REACH
+    # Each design cell's distance to the far corner of its nearest whole
+    # cluster, as the reach check measures it on the final layout.
+    cells = []
+    for name, master, x, y, orient in components:
+        if classes.get(master) == "BLOCK" or master.startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        width, height = (round(value * units) for value in sizes[master])
+        cells.append((x + width / 2, y + height / 2))
+    reach = [math.inf] * len(cells)
+
+    def spread(placed):
+        left = min(entry[2] for entry in placed)
+        right = max(entry[5] for entry in placed)
+        bottom = min(entry[3] for entry in placed)
+        top = max(entry[3] for entry in placed) + row_height
+        return (left + right) / 2, (bottom + top) / 2, (right - left + top - bottom) / 2
+
+    def add(number, kind, x, y, placed):
+        for name, cell, cx, cy, orient, end in placed:
             lines.append(f"{number:02d} {kind} {round(x)} {round(y)} {name} {cell} {cx} {cy} {orient} {end}")
+        centre_x, centre_y, half = spread(placed)
+        for index, (cell_x, cell_y) in enumerate(cells):
+            distance = abs(cell_x - centre_x) + abs(cell_y - centre_y) + half
+            if distance < reach[index]:
+                reach[index] = distance
+
+    for number, (kind, x, y) in enumerate(points):
+        add(number, kind, x, y, place_cluster(number, kind, (x, y), mix, sizes, free, crossing, m2_cells, row_height,
+                                              units, args.clearance))
+
+    # FILL-IN CLUSTERS
+    # A spare flop may not lie under held M2, so a cluster can land 10 um or
+    # more from its grid point where free sites clear of held M2 are few,
+    # and leave cells beyond the reach. A cluster is then added with its
+    # grid point at the farthest such cell, until every cell is within the
+    # reach less a margin. It is a full cluster if that brings the cell
+    # within the margin, and otherwise one of the channel mix, whose small
+    # cells find free sites nearer.
+    limit = args.reach * units - args.margin * units
+    extra = []
+    while cells:
+        index = max(range(len(cells)), key=lambda item: reach[item])
+        if reach[index] <= limit:
+            break
+        if len(extra) == args.most_extra:
+            fail(f"cells still beyond {args.reach - args.margin:.2f} um after {len(extra)} fill-in clusters")
+        number = len(points) + len(extra)
+        cell_x, cell_y = cells[index]
+        for kind in ("full", "channel"):
+            trial = {key: (orient, step, [list(span) for span in spans]) for key, (orient, step, spans) in free.items()}
+            placed = place_cluster(number, kind, cells[index], mix, sizes, trial, crossing, m2_cells, row_height, units,
+                                   args.clearance)
+            centre_x, centre_y, half = spread(placed)
+            if abs(cell_x - centre_x) + abs(cell_y - centre_y) + half <= limit:
+                break
+        else:
+            fail(f"no cluster placed at {cell_x / units:.2f}, {cell_y / units:.2f} comes within "
+                 f"{args.reach - args.margin:.2f} um of it")
+        free.clear()
+        free.update(trial)
+        extra.append(kind)
+        add(number, kind, cell_x, cell_y, placed)
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
-    full = sum(1 for kind, _, _ in points if kind == "full")
-    print(f"spare_grid: {len(points)} clusters ({full} full, {len(points) - full} channel), {len(lines) - 1} cells, "
-          f"lattice radius {args.reach - args.allowance:.2f} um")
+    kinds = [kind for kind, _, _ in points] + extra
+    print(f"spare_grid: {len(kinds)} clusters ({kinds.count('full')} full, {kinds.count('channel')} channel), "
+          f"{len(extra)} of them fill-in ({extra.count('full')} full, {extra.count('channel')} channel), "
+          f"{len(lines) - 1} cells, lattice radius {args.reach - args.allowance:.2f} um, "
+          f"farthest cell {max(reach, default=0) / units:.2f} um from a whole cluster")
 
 
 if __name__ == "__main__":

@@ -250,9 +250,10 @@ def main():
         lines.append(f"  {name} before {picofarad(old)} pF, after {picofarad(new)} pF, {faults} differs")
     if args.wiring_only:
         shifts = sorted(abs(new - old) / old for name, old, new in moved if old)
+        largest = max((abs(new - old) for name, old, new in moved), default=0.0)
         lines.append(f"same resistors, capacitance moved: {len(moved)}"
                      + (f", by at most {100 * shifts[-1]:.2f}% and {100 * shifts[len(shifts) // 2]:.3f}% at the median"
-                        if shifts else ""))
+                        f", and at most {1000 * largest:.3f} fF" if shifts else ""))
         for name, old, new in sorted(moved, key=lambda item: -abs(item[2] - item[1]) / (item[1] or 1))[:20]:
             lines.append(f"  {name} before {picofarad(old)} pF, after {picofarad(new)} pF")
     lines.append(f"differing only in coupling caps: {len(coupled)}")

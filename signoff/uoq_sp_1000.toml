@@ -49,40 +49,11 @@ keep = ["pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
 layers = ["M8", "V8", "M9"]
 except = [
   # spare cells and their tie nets, and the spare flops as new sinks of the
-  # clk tree's leaf nets
-  "spare_*",
-  # buffers of the fallback hold rounds
-  "hold1", "hold2", "hold3", "hold4", "hold5", "hold6", "hold7", "hold8", "hold9", "hold10",
-  "hold11", "hold12", "hold13", "hold14", "hold15", "hold16", "hold17", "hold18", "hold19",
-  "hold20", "hold21", "hold22", "hold23", "hold24", "hold25", "hold26", "hold27", "hold28",
-  "hold29", "hold30", "hold31", "hold32",
-  # the cells whose inputs those buffers now drive
-  "u_bank8.u_ram", "u_fill.stage1[587]$_DFF_P_", "u_fill.stage1[590]$_DFF_P_",
-  "u_fill.stage2[46]$_DFF_P_", "u_mbist.background[2]$_SDFFE_PP0P_",
-  "u_queue.u_rename_output.g_quarter[0].skid_uop_q[106]$_DFF_P_",
-  "u_queue.u_rename_output.g_quarter[0].skid_uop_q[111]$_DFF_P_",
-  "u_queue.u_rename_output.g_quarter[2].output_uop_q[22]$_DFF_P_",
-  "u_queue.u_rename_output.g_quarter[3].output_uop_q[117]$_DFF_P_",
-  "u_queue.u_rename_output.g_quarter[3].output_uop_q[179]$_DFF_P_",
-  "u_queue.u_rename_output.g_quarter[3].skid_uop_q[35]$_DFF_P_",
-  "u_queue.u_rename_output.g_quarter[3].skid_uop_q[84]$_DFF_P_",
-  "u_queue.u_staging.entry0[116]$_DFF_P_", "u_queue.u_staging.entry0[236]$_DFF_P_",
-  "u_queue.u_staging.entry0[239]$_DFF_P_", "u_queue.u_staging.entry0[244]$_DFF_P_",
-  "u_queue.u_staging.entry0[425]$_DFF_P_", "u_queue.u_staging.entry0[532]$_DFF_P_",
-  "u_queue.u_staging.entry0[80]$_DFF_P_", "u_queue.u_staging.entry1[1]$_DFF_P_",
-  "u_queue.u_staging.entry1[524]$_DFF_P_", "u_queue.u_window.g_place[15].payload_q[23]$_SDFF_PP0_",
-  "u_queue.u_window.g_place[15].payload_q[54]$_SDFF_PP0_",
-  "u_queue.u_window.g_place[15].payload_q[57]$_SDFF_PP0_",
-  "u_queue.u_window.g_place[15].payload_q[62]$_SDFF_PP0_",
-  "u_queue.u_window.g_place[18].payload_q[29]$_DFF_P_",
-  "u_queue.u_window.g_place[18].payload_q[51]$_DFF_P_",
-  "u_queue.u_window.g_place[4].payload_q[16]$_DFF_P_",
-  "u_queue.u_window.g_place[4].payload_q[50]$_DFF_P_",
-  "u_queue.u_window.g_place[4].payload_q[70]$_DFF_P_",
-  "u_queue.u_window.g_place[4].payload_q[8]$_DFF_P_",
-  "u_queue.u_window.g_place[9].payload_q[68]$_DFF_P_"
+  # clk tree's leaf nets; sign-off counts a leaf net's change under the
+  # spare flop's name, so the leaf nets are not named here
+  "spare_*"
 ]
-reason = "the spare cells and tie cells are new, and each spare flop's clock pin joins the nearest leaf net of the clk tree; those leaf nets, routed again, cost hold at FF, so the hold rounds add 32 buffers ahead of the inputs that fell under the 10 ps goal"
+reason = "the spare cells and tie cells are new, and each spare flop's clock pin joins the nearest leaf net of the clk tree, which keeps its wiring and gains one branch to the flop"
 
 # ECO GOALS
 [[goal]]
