@@ -444,7 +444,7 @@ ECO is built with.
        the release 1.1 ECO are a fallback, and a cell they add must be
        named in the exceptions of the ``[frozen]`` table.
      - the slack check at SS, TT and FF in every mode; the parasitics
-       comparison in the run record Release 1.4 spare cells
+       comparisons in the run record Release 1.4 held leaf nets
    * - **Regular grid beside the pin channels.** A grid outside the pin
        channels cannot keep every cell within 20 um of a whole cluster. A
        cell in the middle of a pin channel is about 14 um from either end
@@ -469,8 +469,9 @@ ECO is built with.
      - the spare list of each grade; the mix tables of the Design plan,
        section Spare cells
 
-Two more faults were found while the ECO was built, and are listed in the
-same form.
+Five more faults were found while the ECO was built, the last three in
+its first build (commit a5a4a5c, run record Release 1.4 spare cells), and
+are listed in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -481,28 +482,53 @@ same form.
      - Fix, or reason for none
      - Covered by
    * - **Held M2 wires over a spare flop.** A spare SDFHx1 has M2 of its
-       own over most of its 1.35 um width, and the held M2 wiring above
-       fill is dense. A held wire that crosses a spare flop shorts the
-       flop's M2.
+       own, pins and obstructions, on five of the row's tracks, and the
+       held M2 wiring above fill is dense. A held wire on one of those
+       shapes shorts the flop's M2, as does held M1 over the flop.
      - medium
-     - Nets whose M2 crosses a spare flop, with 36 nm of clearance, are
-       released and routed again (60 nets at 900 MHz, 47 at 1.0 GHz).
-       The placement charges a flop site 0.5 um for each held M2 wire
-       above it, so the flops go where few wires cross.
-     - the parasitics comparison in the run record Release 1.4 spare cells, which
-       lists the released nets
+     - The first build released such nets and routed them again (60 at
+       900 MHz, 47 at 1.0 GHz). The grid script now places a flop only
+       where no held M2 or M1 conflicts with its own shapes, a flop that
+       the router still finds under a held wire gives up its site, and no
+       held net is routed again. Where that pulls a cluster off its grid
+       point and leaves cells beyond the reach, a fill-in cluster is
+       added (7 at 900 MHz, 8 at 1.0 GHz).
+     - the frozen check and the parasitics comparisons of the run record
+       Release 1.4 held leaf nets; the reach check on each final DEF
    * - **Pins shut in by held wires.** The router found no access point
        for some spares' pins among the held wires.
      - low
      - A shut-in spare gives up its sites and the grid script places it
-       again, attempt by attempt, until none is shut in.
+       again, attempt by attempt, until none is shut in; a spare in a
+       violation with a held net does the same.
      - the placement log of each grade
-
-In the build the fallback of the second row was needed in both grades.
-Every leaf net that gained a spare flop is routed again in full among the
-held wires, and its sinks arrive 1.4 to 9.8 ps later at FF at 900 MHz. The
-hold rounds added 43 buffers at 900 MHz and 32 at 1.0 GHz, named in the
-frozen tables with the cells they drive, and their router moved a few
-untouched nets, the 900 MHz clock root among them. The untouched nets keep
-their resistors up to the hold rounds, but their capacitance moved (run
-record Release 1.4 spare cells).
+   * - **Leaf nets routed again in full.** The first build took out the
+       wiring of every leaf net that gained a spare flop and routed it
+       again among the held wires. The new routes were longer, their
+       sinks arrived 1.4 to 9.8 ps later at FF at 900 MHz, and hold fell
+       to 6.44 ps.
+     - serious
+     - The leaf net keeps its wiring, held as the rest, and only a branch
+       from the flop's clock pin to the nearest straight stretch of its
+       wire is routed, with one via onto the wire (Design plan, section
+       Spare cells). Hold at FF stays above 10 ps with no repair.
+     - the slack check at SS, TT and FF in every mode; the leaf-net
+       arrival tables of the run record Release 1.4 held leaf nets
+   * - **Hold rounds move untouched nets.** The fallback hold rounds of the
+       first build added 43 and 32 buffers, and their incremental router
+       routed untouched nets again, the 900 MHz clock root among them.
+     - serious
+     - With the branches, no mode misses the 10 ps goal, and the hold
+       rounds run only where one does; in the build they did not run.
+     - the hold rounds' log of each grade; the parasitics comparisons
+   * - **Capacitance moves on untouched nets.** The extraction counts the
+       coupling of an untouched net to the ECO's new wires beside it, so
+       the capacitance of those nets cannot stay equal to release 1.3's.
+     - low
+     - None can keep it equal while the spares have wires. The run record
+       holds every untouched net to its resistors and reports the moved
+       capacitance, and extracts the ECO's layout once more with the
+       spares' nets set back to release 1.3's wiring, in which every
+       untouched net equals release 1.3's, so that the new wires alone
+       account for the moved capacitance.
+     - ``make sp_parasitics``; the run record Release 1.4 held leaf nets

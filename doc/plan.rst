@@ -1409,7 +1409,7 @@ and hold buffers but no flop, because a flop needs free M2 over about
      - **1.89 um of row, 0.510 um2**
 
 No spare is SLVT, so the SLVT share can only fall. The own SLVT check
-counts 1.25% of the 46,307 cells of the 900 MHz spare netlist, against
+counts 1.25% of the 46,397 cells of the 900 MHz spare netlist, against
 1.28% of release 1.3's 45,300 and the 28% limit.
 
 Ties
@@ -1442,13 +1442,15 @@ Every standard cell must have a whole cluster within R = 20 um, counted
 Manhattan to the cluster's far corner. We keep an allowance A = 5.5 um of
 that for the cluster's own extent and for the distance from its grid
 point to the free sites in which it lands. The lattice radius is
-r = R - A = 14.5 um. The placed clusters measure up to 3.7 x 3.2 um, with
-their far corner up to 3.4 um from their centre, and a cluster's centre
-lies up to 7.0 um from its grid point where its flop had to move away
-from held wiring. The allowance does not cover both worst cases at once,
-so the reach is held on the final DEF by the project's own check. It
-found the farthest cell 19.58 um from a whole cluster at 900 MHz and
-18.82 um at 1.0 GHz (run record Release 1.4 spare cells).
+r = R - A = 14.5 um. The placed clusters measure up to 3.5 x 3.8 um, with
+their far corner up to 3.4 um from their centre. A spare flop may not lie
+under held wiring (Placement and routing, below), so a cluster's centre
+lies up to 10.7 um from its grid point at 900 MHz and 16.6 um at 1.0 GHz,
+2.9 and 2.5 um at the median for the flops. The allowance does not cover
+that, so the grid script adds fill-in clusters where cells fall beyond the
+reach, and the reach is held on the final DEF by the project's own check.
+It found the farthest cell 19.58 um from a whole cluster at 900 MHz and
+19.74 um at 1.0 GHz (run record Release 1.4 held leaf nets).
 
 A ball of radius r in this metric is a diamond. Rows at a spacing s of at
 most r, with points 2r apart and alternate rows offset by r, cover the
@@ -1479,16 +1481,23 @@ elsewhere in this plan.
    * - macro row, y 57.78 to 85.78
      - one channel cluster at mid-height (y 71.78) at the centre of each
        of the 10 gaps (west region, 8 pin channels, east region)
-   * - clusters
+   * - lattice clusters
      - 56 (46 full, 10 channel)
+   * - fill-in clusters
+     - 7 full at 900 MHz; 6 full and 2 of the channel mix at 1.0 GHz
+   * - clusters
+     - 63 at 900 MHz (53 full, 10 channel), 64 at 1.0 GHz (52 full,
+       12 channel)
    * - cells
-     - 46 x 19 + 10 x 9 = 964, 2.1% of the 45,300 instances
+     - 53 x 19 + 10 x 9 = 1,097 at 900 MHz, 2.4% of the 45,300
+       instances; 52 x 19 + 12 x 9 = 1,096 at 1.0 GHz
    * - area
-     - 46 x 1.677 + 10 x 0.510 = 82.2 um2, 1.33% of the 6,175.6 um2 of
-       cell area
+     - 53 x 1.677 + 10 x 0.510 = 94.0 um2 at 900 MHz, 1.52% of the
+       6,175.6 um2 of cell area; 52 x 1.677 + 12 x 0.510 = 93.3 um2 at
+       1.0 GHz
    * - row length
-     - 46 x 6.21 + 10 x 1.89 = 304.6 um, against fill over about 23% of
-       the row length
+     - 53 x 6.21 + 10 x 1.89 = 348.0 um at 900 MHz, against fill over
+       about 23% of the row length
 
 The lattice cannot serve the macro row. A cell in the middle of a pin
 channel is about 14 um from either end of the row (half the 28 um macro
@@ -1520,59 +1529,77 @@ Placement and routing
 
 Each cluster goes into the free sites nearest its grid point, with fill
 counted as free. The widest cell (the SDFHx1) is placed first and the rest
-are gathered round it. The flop has M2 of its own over most of its
-1.35 um width, and the held M2 wiring over fill is dense. A flop site
-therefore counts as 0.5 um farther from the grid point for each held M2
-wire above it.
+are gathered round it.
 
-Only the nets that the spares change are routed. The other nets keep
-their wiring, and the release's timing with it.
+Only the spares' own nets are routed, and every net of release 1.3 keeps
+its wiring, and with it the release's timing and parasitics.
 
-- The placed database is written as DEF. A scratch session reads it,
-  turns every net that the spares leave alone into special wiring, takes
-  out the wires of the changed nets (tie nets, and leaf nets that gained a
-  spare flop) and routes only those. Clock nets route on M4 to M7.
-- A net whose M2 crosses a spare flop, with 36 nm of clearance, cannot be
-  held, because its metal shorts the flop's own M2. It is released and
-  routed again (60 nets at 900 MHz, 47 at 1.0 GHz). A held net that the
-  router finds in a violation with a spare's net is released in the next
-  attempt.
-- A spare whose pins are shut in by held wires (no access point) gives up
-  its sites, and the grid script places it again. Attempts go on until
-  none is shut in (6 attempts in 2 min 10 s at 900 MHz, 5 in 1 min 20 s
-  at 1.0 GHz).
-- ``scripts/def_splice.py`` splices the routed nets' wiring from the
-  scratch DEF into the placed DEF, which keeps every other net's wiring
-  byte for byte. The result is read into the routed database, where spare
-  gates and ties get dont_touch.
+- The placed database is written as DEF. A scratch session reads it and
+  turns every net with wiring into special wiring, which the router keeps
+  as it is and routes round. The tie nets are routed.
+- A leaf net that gains a spare flop keeps its wiring too. Only a branch
+  from the flop's clock pin to the nearest straight stretch of the leaf
+  net's wire is routed, and one via joins the branch to that wire. In the
+  scratch session the branch is a net of its own, ending at a pin shaped
+  as the via's far pad on a track of the layer above or below the wire;
+  the via's cut stands there as a blockage, so that the branch keeps its
+  own cuts clear of it. The tap keeps 0.1 um from the net's own vias and
+  0.15 um from other nets' cuts on its cut layer, and the far pad keeps
+  clear of all metal on its layer.
+- A spare flop has M2 of its own, pins and obstructions, on five of the
+  row's tracks. A held M2 wire or V1 or V2 pad on one of those shapes, or
+  within 36 nm of one along its track, would short it, as would held M1
+  over the flop. The grid script therefore places a flop only where no
+  held wire does so: each such wire costs a site a millimetre of distance.
+- Where held M2 is dense, the nearest such site lies far from the grid
+  point (a cluster's centre up to 10.7 um from it at 900 MHz and 16.6 um
+  at 1.0 GHz), and the cluster gathered round the flop leaves cells
+  beyond the reach. The grid script then adds a fill-in cluster
+  with its grid point at the farthest such cell, and repeats until every
+  cell is within 19.75 um of a whole cluster. A fill-in cluster is full if
+  that brings the cell within reach, and otherwise of the channel mix,
+  whose small cells find free sites nearer.
+- A spare whose pins are shut in by held wires (no access point), a flop
+  under a held wire and a spare in a violation with a held net give up
+  their sites, and the grid script places the cluster again. A branch in
+  a violation gives up its tap. No held net is routed again.
+- ``scripts/def_splice.py`` puts the tie nets' wiring from the scratch DEF
+  into the placed DEF, and adds each branch's wiring and its via to its
+  leaf net's wiring, which stays word for word. The result is read into
+  the routed database, where spare gates and ties get dont_touch.
 
 The stages are ``eco/spare_place.py``, ``eco/spares_route.tcl`` and
 ``eco/spares_import.tcl``, run by ``make sp_layout`` into ``build/sp``
 and ``build/g1000/sp``. Every mode (func, shift, capture, mbist, tap) is
 then timed at SS, TT and FF. The hold rounds of the release 1.1 ECO run
-only if a check misses, as a fallback. They ran in both grades, because
-every leaf net that gained a spare flop is routed again in full among the
-held wires and its sinks arrive later (43 hold buffers at 900 MHz, 32 at
-1.0 GHz). Fill, the DRC check, extraction, GDS and the hand-off views
-follow as in release 1.3.
+only where a mode misses the 10 ps goal, as a fallback; in the build they
+did not run in either grade. Fill, the DRC check, extraction, GDS and the
+hand-off views follow as in release 1.3.
+
+The first build of release 1.4 (commit a5a4a5c) routed each leaf net that
+gained a flop again in full, released 60 and 47 held nets that crossed a
+flop, and needed 43 and 32 hold buffers, whose router moved a few more
+untouched nets. The method above replaced it (Design review, Review of
+release 1.4).
 
 Power and timing
 ~~~~~~~~~~~~~~~~
 
 The spares' outputs are open and their inputs tied, so they add leakage,
-and the 46 spare flops add their clock pins on ``clk``. We bound both
+and the 53 spare flops at 900 MHz (52 at 1.0 GHz) add their clock pins
+on ``clk``. We bound both
 power figures to 1.01 times those of the release run of release 1.3, and
 the static drop stays within the limits of the earlier releases.
 
 ==================================  ==============  ========  ========================
 Figure                              1.3             Bound     1.4
 ==================================  ==============  ========  ========================
-full-drain power, 900 MHz           74.75 mW        75.50 mW  74.84 mW
-full-drain power, 1.0 GHz           82.29 mW        83.11 mW  82.39 mW
-average power, whole run, 900 MHz   51.79 mW        52.31 mW  51.87 mW
-average power, whole run, 1.0 GHz   56.84 mW        57.41 mW  56.93 mW
-static drop at full drain, 900 MHz  1.880%, 1.911%  2.4%      1.881%, 1.914%
-static drop at full drain, 1.0 GHz  1.996%, 1.950%  2.4%      2.003%, 1.952%
+full-drain power, 900 MHz           74.75 mW        75.50 mW  74.81 mW
+full-drain power, 1.0 GHz           82.29 mW        83.11 mW  82.36 mW
+average power, whole run, 900 MHz   51.79 mW        52.31 mW  51.85 mW
+average power, whole run, 1.0 GHz   56.84 mW        57.41 mW  56.91 mW
+static drop at full drain, 900 MHz  1.880%, 1.911%  2.4%      1.881%, 1.911%
+static drop at full drain, 1.0 GHz  1.996%, 1.950%  2.4%      1.996%, 1.952%
 ==================================  ==============  ========  ========================
 
 The drops are given for VDD, then VSS. The drop at 1.25 times the
@@ -1589,20 +1616,21 @@ fallback.
 ==============  ===========  ===========  ===========  ===========
 Figure, ps      900 MHz 1.3  900 MHz 1.4  1.0 GHz 1.3  1.0 GHz 1.4
 ==============  ===========  ===========  ===========  ===========
-setup, SS       +98.85       +89.66       +97.3        +94.87
-setup, TT       +319.3       +319.31      +222         +223.17
-setup, FF       +370.9       +370.70      +280         +279.26
-hold, FF        11.06        11.04        11.0         11.06
-hold, TT        16.81        16.13        17.2         17.25
-hold, SS        25.10        23.00        29.6         29.62
+setup, SS       +98.85       +98.87       +97.3        +97.09
+setup, TT       +319.3       +318.68      +222         +223.21
+setup, FF       +370.9       +371.30      +280         +281.34
+hold, FF        11.06        10.29        11.0         10.78
+hold, TT        16.81        16.89        17.2         17.25
+hold, SS        25.10        25.38        29.6         29.62
 ==============  ===========  ===========  ===========  ===========
 
 The release 1.4 figures of both tables are from the record run of commit
-3c0c2ee (run record Release 1.4), and those of release 1.3 from its
-release run. Setup at SS lost 9.2 ps at 900 MHz. The worst path there now
-starts at a register of the decode input, whose gated leaf nets gained
-spare flops and clock their sinks 4 to 6 ps later at FF (run record
-Release 1.4 spare cells).
+ffb773d (run record Release 1.4 second build), and those of release 1.3
+from its release run. Setup is release 1.3's within a picosecond. Hold at
+FF fell by 0.77 ps at 900 MHz, to 10.29 ps: the worst end is a fill-bus
+input whose capture flop is on a leaf net that gained a spare flop, and
+the sinks of such nets arrive up to 1.3 ps later at FF (run record
+Release 1.4 held leaf nets).
 
 Verification
 ------------

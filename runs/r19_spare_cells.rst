@@ -1,6 +1,12 @@
 Release 1.4 spare cells
 =======================
 
+This record is of the first build of release 1.4, which routed each leaf
+net that gained a spare flop again in full, released held nets that
+crossed a spare flop and needed the fallback hold rounds. The ECO of commit
+ffb773d keeps every net of release 1.3 and replaces it (run record Release
+1.4 held leaf nets); the figures below stand for the first build only.
+
 Release 1.4 adds clusters of spare cells to each grade's release 1.3
 database as an ECO, so that a later functional fix needs new metal masks
 only (Design plan, section Spare cells). This record holds how the ECO

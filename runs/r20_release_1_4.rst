@@ -1,6 +1,12 @@
 Release 1.4
 ===========
 
+This record is of the record and release runs of the first build of
+release 1.4 (commits 3c0c2ee and a5a4a5c). The ECO of commit ffb773d
+replaced that build, and its own record and release runs are in the run
+record Release 1.4 second build; the figures below stand for the first
+build only.
+
 Release 1.4 adds the spare-cell clusters to each grade's release 1.3
 database (run record Release 1.4 spare cells). ``make signoff`` builds
 each grade's release, its clock-gating ECO and then its spares, side by

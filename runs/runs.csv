@@ -33,3 +33,9 @@ r20_record_900,3c0c2ee,signoff,24,32803,0.090,0,0.011,,0,6260.3,"release 1.4 at 
 r20_record_1000,3c0c2ee,signoff,24,32883,0.095,0,0.011,,0,6363.9,"release 1.4 at 1.0 GHz, same record run: SIGNOFF PASS uoq-sp-1000, 30 checks; own checks, spare reach (18.82 um), equivalence, views pass; 82.39 mW full drain, average 56.93 mW against 56.84; 64 min 45 s for both grades"
 r20_release_900,a5a4a5c,signoff,24,32803,0.090,0,0.011,,0,6260.3,"release 1.4 at 900 MHz, make signoff --release from a clean checkout: SIGNOFF PASS uoq-sp, 31 checks with record 19 of 19; own checks, spare reach, equivalence, views pass; average power 51.87 mW against 51.79; 69 min 40 s for both grades"
 r20_release_1000,a5a4a5c,signoff,24,32883,0.095,0,0.011,,0,6363.9,"release 1.4 at 1.0 GHz, same release run: SIGNOFF PASS uoq-sp-1000, 31 checks with record 19 of 19; own checks, spare reach, equivalence, views pass; average power 56.93 mW against 56.84; final DEF equal to the record run's"
+r21_spares_900,ffb773d,spare_eco,24,32803,0.090,0,0.010,,0,6269.5,"spare-cell ECO at 900 MHz with every net of release 1.3 held, record run's build, timed by the hold rounds' timer: 63 clusters (7 fill-in) and 1097 spares, 6 attempts, 53 branches onto 52 leaf nets, no net released, no hold round; FF hold 10.38 ps; untouched nets keep their resistors, capacitance moved on 5921, all equal with the ECO's wires set back"
+r21_spares_1000,ffb773d,spare_eco,24,32883,0.097,0,0.011,,0,6373.1,"spare-cell ECO at 1.0 GHz, same build: 64 clusters (8 fill-in, 2 of the channel mix) and 1096 spares, 4 attempts, 52 branches onto 51 leaf nets, no hold round; FF hold 10.75 ps; capacitance moved on 5581 untouched nets, all equal with the ECO's wires set back"
+r22_record_900,ffb773d,signoff,24,32803,0.099,0,0.010,,0,6269.5,"release 1.4 second build at 900 MHz, make signoff --record from a clean checkout: SIGNOFF PASS uoq-sp, 30 checks; own checks, spare reach (19.58 um), equivalence, views pass; 74.81 mW full drain, average 51.85 mW against 51.79; hold 10.29 ps"
+r22_record_1000,ffb773d,signoff,24,32883,0.097,0,0.011,,0,6373.1,"release 1.4 second build at 1.0 GHz, same record run: SIGNOFF PASS uoq-sp-1000, 30 checks; own checks, spare reach (19.74 um), equivalence, views pass; 82.36 mW full drain, average 56.91 mW against 56.84; 76 min 17 s for both grades"
+r22_release_900,53fadd8,signoff,24,32803,0.099,0,0.010,,0,6269.5,"release 1.4 second build at 900 MHz, make signoff --release from a clean checkout: SIGNOFF PASS uoq-sp, 31 checks with record 19 of 19; own checks, spare reach, equivalence, views pass; average power 51.85 mW against 51.79; 85 min 10 s for both grades"
+r22_release_1000,53fadd8,signoff,24,32883,0.097,0,0.011,,0,6373.1,"release 1.4 second build at 1.0 GHz, same release run: SIGNOFF PASS uoq-sp-1000, 31 checks with record 19 of 19; own checks, spare reach, equivalence, views pass; average power 56.91 mW against 56.84; final DEF equal to the record run's"

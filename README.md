@@ -9,59 +9,66 @@ block in two register stages. The block is flat, in ASAP7, at 900 MHz, with
 scan, memory BIST through an IEEE 1149.1 TAP and APB registers. A 1.0 GHz
 grade of the same block has the same outline, pins and top supply straps.
 From release 1.3 on, the two clocks of each register file are gated by its
-port enables, and from release 1.4 on each grade carries 56 clusters of
-spare cells, so that a late fix can be made in the metal layers alone.
+port enables, and from release 1.4 on each grade carries 63 or 64 clusters
+of spare cells, so that a late fix can be made in the metal layers alone.
 
 ![Routed block by unit, spare clusters marked](runs/layout.png)
 
 The routed block of release 1.4 at 900 MHz, 170.154 x 100.44 um, drawn by
-`make sp_picture` from the layout of the record run of commit 3c0c2ee,
+`make sp_picture` from the layout of the record run of commit ffb773d,
 which the release run rebuilt byte for byte (the 1.0 GHz grade is drawn
-the same way in `runs/r19_layout_1000.png`).
+the same way in `runs/r21_layout_1000.png`).
 Standard cells are coloured by unit: the fill-bus stages (orange) in their
 regions at the west and east edges, the queue datapath (blue), the bank
 wrappers (green) between the nine register files (grey, numbered by bank),
-and control and test logic (purple) by the APB ports. The 964 spare cells
-are marked in red: 46 full clusters on a staggered grid over the open
-area and ten small clusters at mid-height of the macro row, one in each
-gap. Ports are ticks outside the die edge: the fill bus enters on the west
-and leaves on the east, decode is on the north and rename on the south.
-The supply grid and the signal wires are not drawn. Release 1.3's layout,
-with its clock gates marked, is in `runs/r18_layout.png`.
+and control and test logic (purple) by the APB ports. The 1,097 spare
+cells are marked in red: 46 full clusters on a staggered grid over the
+open area, seven fill-in clusters where held wiring pushed a cluster off
+its grid point, and ten small clusters at mid-height of the macro row, one
+in each gap. Ports are ticks outside the die edge: the fill bus enters on
+the west and leaves on the east, decode is on the north and rename on the
+south. The supply grid and the signal wires are not drawn. Release 1.3's
+layout, with its clock gates marked, is in `runs/r18_layout.png`.
 
-**Release 1.4, commit a5a4a5c: both grades signed off.** Release 1.4 adds
+**Release 1.4, commit 53fadd8: both grades signed off.** Release 1.4 adds
 spare cells to each grade's release 1.3 database as an ECO (`eco/`,
 `make sp_layout`). A full cluster holds 19 cells (inverters, NAND2, NOR2,
 AND2, OR2, XNOR2, AO22, AO32, OAI22, a buffer, three hold buffers, a scan
 flop and two tie cells), and a channel cluster 9, with no flop; every
 standard cell has a whole cluster within 20 um (`doc/plan.rst`, Spare
-cells). Spare inputs are tied low in their own cluster, outputs are open
+cells): 63 clusters with 1,097 cells at 900 MHz and 64 with 1,096 at
+1.0 GHz. Spare inputs are tied low in their own cluster, outputs are open
 and each spare flop's clock pin is on the nearest flop-only leaf net of the
-`clk` tree. The new nets are routed with every other net held as special
-wiring and spliced back into the DEF. The leaf nets that gained a flop came
-back later, so the hold rounds ran as the fallback and added 43 hold
-buffers at 900 MHz and 32 at 1.0 GHz (`runs/r19_spare_cells.rst`). No cell
-of release 1.3 moves, resizes or goes, and the RTL, constraints, pins and
-straps are unchanged. Each grade has its own configuration with a frozen
-table against release 1.3's DEF (`signoff/uoq_sp.toml`,
-`signoff/uoq_sp_1000.toml`) and a committed spare list
-(`signoff/uoq_spares.csv`, `signoff/uoq_1000_spares.csv`). Full-drain
-power rises by 0.12% at both grades, to 74.84 and 82.39 mW, and the
-average power over the whole workload run by 0.2%, to 51.87 and
-56.93 mW. `make signoff` builds and judges release 1.4 of both grades, and
+`clk` tree. Every net of release 1.3 keeps its wiring: the new nets are
+routed with every other net held as special wiring and spliced back into
+the DEF, and a leaf net that gains a spare flop keeps its wiring and gains
+one branch and one via onto its own wire. Spare flops stand only where no
+held wire crosses their own M2, and no hold round was needed; hold at FF
+is 10.29 ps at 900 MHz and 10.78 ps at 1.0 GHz. Every untouched net keeps
+its resistors, and with the ECO's own wires set back the extraction gives
+release 1.3's parasitics for every one of them
+(`runs/r21_held_leaf_nets.rst`). No cell of release 1.3 moves, resizes or
+goes, and the RTL, constraints, pins and straps are unchanged. Each grade
+has its own configuration with a frozen table against release 1.3's DEF
+(`signoff/uoq_sp.toml`, `signoff/uoq_sp_1000.toml`) and a committed spare
+list (`signoff/uoq_spares.csv`, `signoff/uoq_1000_spares.csv`). Full-drain
+power rises by 0.1% at most, to 74.81 and 82.36 mW, and the
+average power over the whole workload run by 0.1%, to 51.85 and
+56.91 mW. `make signoff` builds and judges release 1.4 of both grades, and
 `make signoff_1_3` judges release 1.3 as it was released. The record run
-of commit 3c0c2ee gave SIGNOFF PASS on `uoq-sp` and `uoq-sp-1000`, and
+of commit ffb773d gave SIGNOFF PASS on `uoq-sp` and `uoq-sp-1000`, and
 every own check, the spare reach, the equivalence with the patched RTL,
-the views and the average power passed on both grades
-(`runs/r20_release_1_4.rst`); its make ended with exit 1 because the
-1.0 GHz views were written before their folder existed, which commit
-f420e93 mends. The release run, `make signoff SIGNOFF_FLAGS=--release` on
-a clean checkout of commit a5a4a5c, gave SIGNOFF PASS on `uoq-sp` and
-`uoq-sp-1000` (31 checks each, record 19 of 19), and every own check, the
-spare reach, the equivalence with the patched RTL, the views and the
-average power passed on both grades, with exit 0 after 69 min 40 s; its
-final DEFs equal the record run's. The commits after a5a4a5c change
-documents, run records and two report targets of the run record only.
+the views and the average power passed on both grades, with exit 0 after
+76 min 17 s (`runs/r22_release_1_4_second.rst`). The release run,
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
+53fadd8, gave SIGNOFF PASS on `uoq-sp` and `uoq-sp-1000` (31 checks each,
+record 19 of 19), and every own check, the spare reach, the equivalence
+with the patched RTL, the views and the average power passed on both
+grades, with exit 0 after 85 min 10 s; its final DEFs equal the record
+run's. The commits after 53fadd8 change documents and run records only.
+A first build of release 1.4 (commit a5a4a5c) routed the leaf nets that
+gained a spare flop again in full and needed 43 and 32 hold buffers; it
+is superseded (`runs/r19_spare_cells.rst`, `runs/r20_release_1_4.rst`).
 
 **Release 1.3, commit 217e8c3: both grades signed off.** Release 1.3
 gates `wclk` of each register file by the write enable at its `wen_in` and
@@ -129,10 +136,11 @@ its own.
 
 ## Targets and results
 
-Figures of release 1.4 are from its release run of commit a5a4a5c
-(`runs/r20_release_1_4.rst`). They equal those of the record run of commit
-3c0c2ee, which `runs/signoff.csv` holds, but for the control mutants
-(100% in the record run). Those of release 1.3 are from its release run
+Figures of release 1.4 are from its release run of commit 53fadd8
+(`runs/r22_release_1_4_second.rst`). They equal
+those of the record run of commit ffb773d, which `runs/signoff.csv` holds,
+but for the mutants of all modules at 900 MHz (100% in the record run). Those of
+release 1.3 are from its release run
 of commit 217e8c3
 (`runs/r18_release_1_3.rst`). The project's own checks ran on each grade's
 final netlist. Releases 1.1 and 1.2 are given in their run records and in
@@ -140,28 +148,28 @@ the run table `runs/runs.csv`.
 
 | Target | Required | 900 MHz, 1.3 | 900 MHz, 1.4 | 1.0 GHz, 1.3 | 1.0 GHz, 1.4 | State |
 |---|---|---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, all five modes | setup slack >= 0 | +0.099 ns at 1.111 ns | +0.090 ns at 1.111 ns | +0.097 ns at 1.000 ns | +0.095 ns at 1.000 ns | met |
-| Setup at TT and FF | >= 0 | +0.319 ns TT, +0.371 ns FF | +0.319 ns TT, +0.371 ns FF | +0.222 ns TT, +0.280 ns FF | +0.223 ns TT, +0.279 ns FF | met |
-| Hold, all five modes at SS, TT and FF | >= 10 ps for chip-level timing | +11.1 ps FF, +16.8 ps TT, +25.1 ps SS | +11.0 ps FF, +16.1 ps TT, +23.0 ps SS | +11.0 ps FF, +17.2 ps TT, +29.6 ps SS | +11.1 ps FF, +17.2 ps TT, +29.6 ps SS | met |
+| Core clock at SS 0.63 V 100 C, all five modes | setup slack >= 0 | +0.099 ns at 1.111 ns | +0.099 ns at 1.111 ns | +0.097 ns at 1.000 ns | +0.097 ns at 1.000 ns | met |
+| Setup at TT and FF | >= 0 | +0.319 ns TT, +0.371 ns FF | +0.319 ns TT, +0.371 ns FF | +0.222 ns TT, +0.280 ns FF | +0.223 ns TT, +0.281 ns FF | met |
+| Hold, all five modes at SS, TT and FF | >= 10 ps for chip-level timing | +11.1 ps FF, +16.8 ps TT, +25.1 ps SS | +10.3 ps FF, +16.9 ps TT, +25.4 ps SS | +11.0 ps FF, +17.2 ps TT, +29.6 ps SS | +10.8 ps FF, +17.2 ps TT, +29.6 ps SS | met |
 | Sustained rate | 8.0 micro-ops a cycle | 8.0 | 8.0 | 8.0 | 8.0 | met |
 | Empty-queue latency | at most 5 cycles | 5 | 5 | 5 | 5 | met |
-| Size | about 48,000 instances (estimate); the sign-off limits cap synthesis at 66,000 cells | 45,300 placed (94%), 32,803 cells at synthesis | 46,307 placed (96%) with 964 spares and 43 new hold buffers, 32,803 at synthesis | 46,156 placed (96%), 32,883 cells at synthesis | 47,152 placed (98%) with 964 spares and 32 new hold buffers, 32,883 at synthesis | met; WINDOW_DEPTH 24, neither padded nor cut, see `doc/plan.rst` |
-| Spare cells | every standard cell within 20 um of a whole cluster | none | 56 clusters, 964 cells, 82.2 um2 (1.3% of the cell area); farthest cell 19.58 um | none | the same grid; farthest cell 18.82 um | met |
+| Size | about 48,000 instances (estimate); the sign-off limits cap synthesis at 66,000 cells | 45,300 placed (94%), 32,803 cells at synthesis | 46,397 placed (97%) with 1,097 spares, 32,803 at synthesis | 46,156 placed (96%), 32,883 cells at synthesis | 47,252 placed (98%) with 1,096 spares, 32,883 at synthesis | met; WINDOW_DEPTH 24, neither padded nor cut, see `doc/plan.rst` |
+| Spare cells | every standard cell within 20 um of a whole cluster | none | 63 clusters (7 fill-in), 1,097 cells, 94.0 um2 (1.5% of the cell area); farthest cell 19.58 um | none | 64 clusters (8 fill-in), 1,096 cells, 93.3 um2; farthest cell 19.74 um | met |
 | SLVT share | at most 28% | 1.28% | 1.25% | 2.01% | 1.97% | met |
-| Outline and pins | die 170.154 x 100.44 um; later releases keep 1.1's pins, pin order and M8/M9 straps | frozen check against 1.1: no change to pins, order, outline, placement, M8, V8, M9 | frozen check against 1.3: no change to pins, order, outline, placement, clock tree, netlist (spares and hold buffers excepted), M8, V8, M9 | frozen check against 1.2's grade: no change | frozen check against 1.3: no change | met |
+| Outline and pins | die 170.154 x 100.44 um; later releases keep 1.1's pins, pin order and M8/M9 straps | frozen check against 1.1: no change to pins, order, outline, placement, M8, V8, M9 | frozen check against 1.3: no change to pins, order, outline, placement, clock tree, netlist (spares excepted), M8, V8, M9 | frozen check against 1.2's grade: no change | frozen check against 1.3: no change | met |
 | Scan | 24 chains within two flops | 289 or 290 flops, 17 lockup latches; shift simulation passes | the same chains, spare flops off them; passes | 289 or 290 flops, 15 lockup latches; passes | the same chains; passes | met |
 | Memory BIST | March C- on nine macros through the TAP, with and without faults | gate-level BIST passes | passes | passes | passes | met |
 | Reset | no control output unknown after reset | four-state check passes | passes | passes | passes | met |
-| Full-drain power (bank phase), an estimate: macro power from a typical-only view | release 1.3 at most 1.02 times the grade's re-judged release, 1.4 at most 1.01 times 1.3 | 74.75 mW (at most 76.42) | 74.84 mW, 0.12% over 1.3 (at most 75.50) | 82.29 mW (at most 84.13) | 82.39 mW, 0.12% over 1.3 (at most 83.11) | met |
-| Average power, whole workload run, an estimate as above | release 1.3 at least 20% below the grade's release, 1.4 at most 1.01 times 1.3 | 51.79 mW, 28.2% below release 1.1 (at most 57.7) | 51.87 mW, 0.2% over 1.3 (at most 52.31) | 56.84 mW, 28.6% below (at most 63.6) | 56.93 mW, 0.2% over 1.3 (at most 57.41) | met |
+| Full-drain power (bank phase), an estimate: macro power from a typical-only view | release 1.3 at most 1.02 times the grade's re-judged release, 1.4 at most 1.01 times 1.3 | 74.75 mW (at most 76.42) | 74.81 mW, 0.09% over 1.3 (at most 75.50) | 82.29 mW (at most 84.13) | 82.36 mW, 0.1% over 1.3 (at most 83.11) | met |
+| Average power, whole workload run, an estimate as above | release 1.3 at least 20% below the grade's release, 1.4 at most 1.01 times 1.3 | 51.79 mW, 28.2% below release 1.1 (at most 57.7) | 51.85 mW, 0.1% over 1.3 (at most 52.31) | 56.84 mW, 28.6% below (at most 63.6) | 56.91 mW, 0.1% over 1.3 (at most 57.41) | met |
 | Static IR drop at full drain, an estimate as above | 2.4% | 1.88% VDD, 1.91% VSS | 1.88% VDD, 1.91% VSS | 2.00% VDD, 1.95% VSS | 2.00% VDD, 1.95% VSS | met |
 | IR drop at 1.25 times scan-shift power | 3% | 0.69% VDD, 0.74% VSS | 0.69% VDD, 0.74% VSS | 0.69% VDD, 0.73% VSS | 0.69% VDD, 0.73% VSS | met |
 | DRC, LVS, routing, antennas | clean | clean; the kit has no antenna rules | clean | clean | clean | met |
-| Slew, capacitance, fanout, clocks, constraints | within limits; clock pins within 60 ps slew | pass; macro clock pins at most 36.4 ps at TT, 53.6 ps at SS | pass; clock pins at most 42.7 ps at TT | pass; macro clock pins at most 37.6 ps at TT, 55.1 ps at SS | pass; clock pins at most 35.7 ps at TT | met |
+| Slew, capacitance, fanout, clocks, constraints | within limits; clock pins within 60 ps slew | pass; macro clock pins at most 36.4 ps at TT, 53.6 ps at SS | pass; clock pins at most 34.1 ps at TT | pass; macro clock pins at most 37.6 ps at TT, 55.1 ps at SS | pass; clock pins at most 31.0 ps at TT | met |
 | Equivalence with synthesis and RTL | proved | proved against the patched RTL | proved against the patched RTL | proved against the patched RTL | proved against the patched RTL | met |
-| Bench, coverage, mutants | pass | pass on the patched RTL and model; mutants 96.7% of all, 95% of control | pass; mutants 100% of all, 95% of control, the survivor among release 1.1's three | pass; mutants 93.3% of all, 95% of control | pass; mutants 100% of all, 95% of control, the same survivor | met |
+| Bench, coverage, mutants | pass | pass on the patched RTL and model; mutants 96.7% of all, 95% of control | pass; mutants 96.7% of all, 95% of control, survivors 29 and 90 among release 1.1's three | pass; mutants 93.3% of all, 95% of control | pass; mutants 93.3% of all, 95% of control, survivors 3, 29 and 90 | met |
 | Hand-off views | agree with the layout | passes (`make cg_check_views`) | passes (`make sp_check_views`) | passes | passes | met |
-| Global route over the 25% reserve | reported | the release's route; only the changed nets rerouted | release 1.3's route; the new nets routed among held wires, the hold buffers' nets rerouted | the release's route; only the changed nets rerouted | as at 900 MHz | reported |
+| Global route over the 25% reserve | reported | the release's route; only the changed nets rerouted | release 1.3's route, every net of it kept; the new nets and the branches to the spare flops routed among held wires | the release's route; only the changed nets rerouted | as at 900 MHz | reported |
 
 Power, IR drop and the paths into and out
 of the register files rest on the register file's typical-only Liberty
@@ -181,7 +189,7 @@ derates it would keep +74.6 ps of setup at SS (`runs/r13_paths_at_1ghz.rst`).
   none short of real tracks; detailed routing ends clean in both
   (`runs/r08_static_drop_grid.rst`, `runs/r14_grade_1000.rst`). The clock
   gates' ECO reroutes only the nets it changes, and the spare ECO routes
-  its nets among held wires.
+  its new nets and branches among held wires and keeps every other net.
 - The timing models differ from the timer on the routed database by up to
   7.7 ps on the safe side and 3.1 ps on the other at 900 MHz, and 6.7 ps and
   3.5 ps in the 1.0 GHz grade, within the bars of `make check-views`; the
@@ -201,30 +209,32 @@ derates it would keep +74.6 ps of setup at SS (`runs/r13_paths_at_1ghz.rst`).
   release, so the release's mutant check would not. A test enable stuck at
   0 is seen by no bench, since `scan_en` is low in every bench run but the
   shift check, where the macros are idle.
-- The spare ECO does not keep the untouched nets' parasitics equal to
-  release 1.3's. Up to its hold rounds every untouched net keeps its
-  wiring and resistors, but the capacitance of about 44% of them moved
-  (0.14% at the median, up to 58% on short nets beside new wiring), since
-  the extraction counts the new and rerouted wires around them. The hold
-  rounds route their buffers by the router's incremental routing, which
-  rerouted 7 untouched nets at 900 MHz, the clock root among them, and 29
-  at 1.0 GHz. Timing and sign-off are judged on the final wires
-  (`runs/r19_spare_cells.rst`).
-- Every leaf net that gained a spare flop is routed again in full among
-  the held wires, and its sinks arrive 1.4 to 9.8 ps later at FF at
-  900 MHz (mean 3.7 ps). That hold is what the 43 and 32 buffers of the
-  fallback rounds repair. Routing only the new branch, or the hold
-  buffers' nets among held wires, would leave the release's wiring alone
-  and has not been built.
-- 34 of the 46 spare flops at 900 MHz and 31 at 1.0 GHz sit on leaf nets
-  behind the design's own clock gates, which were the nearest flop-only
-  leaf nets. A fix that needs a free-running flop must move its clock pin
-  to an ungated leaf net in metal (`doc/integration.rst`, Release 1.4).
+- The untouched nets' capacitance cannot stay equal to release 1.3's while
+  the spares have wires: 5,921 untouched nets at 900 MHz and 5,581 at
+  1.0 GHz couple to the ECO's new wires beside them, by 0.01% at the
+  median and at most 0.74 fF. Their wiring and resistors are release
+  1.3's, and with the ECO's own wires set back the extraction gives
+  release 1.3's parasitics for every untouched net
+  (`runs/r21_held_leaf_nets.rst`).
+- Hold at FF is 10.29 ps at 900 MHz, 0.77 ps under release 1.3's, since
+  the sinks of each leaf net that gained a spare flop arrive up to 1.3 ps
+  later at FF (2.3 ps at 1.0 GHz). The worst end is a fill-bus input
+  whose capture flop is on such a net. The next change that loads a leaf
+  net has 0.29 ps of hold to spend at 900 MHz before the goal.
+- A spare flop may not lie under held wiring, so some clusters lie up to
+  10.7 um (16.6 um at 1.0 GHz) from their grid points, and fill-in
+  clusters cover the cells that this leaves beyond the reach: 63 and 64
+  clusters instead of the lattice's 56. Two fill-in clusters of the
+  1.0 GHz grade are of the channel mix, without a flop.
+- 38 of the 53 spare flops at 900 MHz and 36 of the 52 at 1.0 GHz sit on
+  leaf nets behind the design's own clock gates, which were the nearest
+  flop-only leaf nets. A fix that needs a free-running flop must move its
+  clock pin to an ungated leaf net in metal (`doc/integration.rst`,
+  Release 1.4).
 - The frozen tables cannot name the leaf nets that gained a spare flop:
   sign-off counts those changes under the spare flops' names and fails an
-  exception that matches no change. The leaf nets are listed in the run
-  record, and the tables name the spares, the fallback hold buffers and
-  the cells those drive.
+  exception that matches no change. The leaf nets are listed in
+  `build/sp/placed.nets`, and the tables name the spares.
 - The 10 ps of hold margin is judged on the block alone; no chip-level flat
   timing run has been made.
 - Macro paths and macro power are estimates: the register file has a
@@ -257,8 +267,8 @@ content of one of its inputs changes, not its date.
 | `make hold_eco`, `make hold_eco_gds` | the hold ECO on the finished 1.0 database, into `build/eco`; with `GRADE=1000` the grade's hold rounds, into `build/g1000/eco` |
 | `make cg_sources` | the RTL and register-file model of release 1.3: `eco/clock_gating_rtl.patch` and `eco/clock_gating_model.patch` applied to copies in `build/cg_src` |
 | `make cg_layout`, `make cg_synth`, `make cg_views`, `make cg_equiv`, `make cg_check_views` | the clock-gating ECO on the grade's released database into `build/cg` (`build/g1000/cg` with `GRADE=1000`): gates, routing of the changed nets, hold rounds, fill, extraction and GDS; the patched RTL's synthesis; the ECO's views; its netlist against the patched RTL; its views held to its layout |
-| `make sp_layout`, `make sp_views`, `make sp_equiv`, `make sp_check_views`, `make sp_reach` | the spare-cell ECO on the grade's release 1.3 database into `build/sp` (`build/g1000/sp` with `GRADE=1000`): the grid and placement among held wires, routing of the new nets, the splice, the first timing check and the fallback hold rounds, fill, extraction, GDS and the spare list; its views; its netlist against the patched RTL; its views held to its layout; the spare reach check |
-| `make sp_changes`, `make sp_parasitics`, `make sp_leaf_arrivals`, `make sp_picture` | for the run record: the cells and nets that the spares added or changed; the untouched nets' parasitics against release 1.3's; the clock arrival of every sink of the leaf nets that gained a spare flop; the layout with the spares marked |
+| `make sp_layout`, `make sp_views`, `make sp_equiv`, `make sp_check_views`, `make sp_reach` | the spare-cell ECO on the grade's release 1.3 database into `build/sp` (`build/g1000/sp` with `GRADE=1000`): the grid with its fill-in clusters and placement among held wires, routing of the new nets and of the branches to the spare flops, the splice, the first timing check and the fallback hold rounds, which run only under the 10 ps goal, fill, extraction, GDS and the spare list; its views; its netlist against the patched RTL; its views held to its layout; the spare reach check |
+| `make sp_changes`, `make sp_parasitics`, `make sp_leaf_arrivals`, `make sp_picture` | for the run record: the cells and nets that the spares added or changed; the untouched nets' parasitics against release 1.3's, on the final extraction and on one with the spares' nets set back to release 1.3's wiring; the clock arrival of every sink of the leaf nets that gained a spare flop; the layout with the spares marked |
 | `make cg_changes`, `make cg_picture` | the cells and nets that the ECO added or changed against the released DEF; the ECO's layout drawn with its gates marked |
 | `make clock_gate_timing` | macro clock-pin arrival and slew, the worst macro-input setup and hold, macro-output setup and hold and gate-enable checks, in every mode at SS, TT and FF, one corner a session; `GATE_LAYOUT` names another layout, such as the released database |
 | `make average_power_cg-900`, `make average_power_sp-900` (and `-1000`) | average power over the whole workload run of a grade's release and its clock-gating database, or of release 1.3 and release 1.4, each from sign-off's power check alone, and the check of the later figure against its share and bound; `make average-released-1.0` measures release 1.0 |
