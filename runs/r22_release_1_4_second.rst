@@ -33,7 +33,7 @@ release run              53fadd8  ``make signoff SIGNOFF_FLAGS=--release``    SI
                                                                               checks, spare reach, equivalence, views
                                                                               and average power pass on both grades;
                                                                               exit 0 after 85 min 10 s
-CI_ROW_PENDING
+CI                       cad66ce  ``.ci/run``                                 pass, 12 min 30 s on the idle machine
 =======================  =======  ==========================================  ==========================================
 
 Record run
@@ -142,6 +142,15 @@ drew differently at 900 MHz: 29 of 30 mutants (96.7%, survivor 29) and 19
 of 20 controls (survivor 90). At 1.0 GHz it left survivors 3, 29 and 90
 as in the record run. All are among the three that ``make
 mutant-proofs`` proves equivalent.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit cad66ce with ``HOME`` set to an
+empty folder, after the release run, on the idle machine: pass, exit 0
+after 750 s (12 min 30 s). CI runs ``signoff/uoq_cg.toml --only
+design,bench`` on the patched RTL and model, which release 1.4 shares, and
+builds no ECO layout, so the spare ECO's change does not reach it.
 
 Databases
 ---------

@@ -299,11 +299,10 @@ on the stitched DEF; and the same for the 1.0 GHz grade with
 `signoff/uoq_1000.toml`. Release 1.4 shares the patched RTL and model of
 release 1.3. The ECOs' layouts and their netlists' equivalence are left to
 `make signoff`, since they need each grade's finished release database,
-which CI does not build. CI passed on clean clones with an empty home
-folder: in 11 min 28 s at commit 717ed21 on the idle machine after the
-release run of release 1.4, and in 9 min 54 s at commit 3c0c2ee at lowest
-priority beside the record run's build phase (`runs/r20_release_1_4.rst`);
-earlier timings are in `runs/r18_release_1_3.rst`.
+which CI does not build. CI passed on a clean clone with an empty home
+folder in 12 min 30 s at commit cad66ce on the idle machine after the
+release run of release 1.4 (`runs/r22_release_1_4_second.rst`); earlier
+timings are in `runs/r20_release_1_4.rst` and `runs/r18_release_1_3.rst`.
 
 ### Hand-off views
 
