@@ -84,13 +84,18 @@ module uoq_apb_regs (
       read_value = counter_value;
   end
 
-  // Read data and the error flag are loaded at the end of the setup phase and
-  // are zero in every other cycle, so the slave needs no wait states. They
-  // have no reset because a setup phase in the last cycle of an APB reset
-  // must still return the reset values in the first ready cycle.
+  // Read data and the error flag are loaded at the end of the setup phase,
+  // kept through every access cycle in which apb_pready is low, and zero in
+  // every other cycle. They have no reset because a setup phase in the last
+  // cycle of an APB reset must still return the reset values in the first
+  // ready cycle.
+  wire wait_state = access_phase & ~apb_pready;
+
   always @(posedge apb_pclk) begin
-    apb_prdata  <= (setup_phase & ~apb_pwrite) ? read_value : 32'd0;
-    apb_pslverr <= setup_phase & ~mapped;
+    if (~wait_state) begin
+      apb_prdata  <= (setup_phase & ~apb_pwrite) ? read_value : 32'd0;
+      apb_pslverr <= setup_phase & ~mapped;
+    end
   end
 
   assign apb_pready = ~apb_reset;

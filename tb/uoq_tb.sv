@@ -1838,6 +1838,29 @@ module uoq_tb;
     apb_expect(ADDRESS_SNAPSHOT, 32'h0);
     expect_holding(zeros, "late after the cut snapshot");
 
+    // access whose setup phase starts in the cycle of the release, so that its access phase waits
+    // for apb_pready: the read data and error flag must be valid in the cycle in which it is high
+    for (int first = 0; first < 3; first++) begin
+      apb_write(ADDRESS_CTRL, 32'h0);
+      @(posedge apb_pclk);
+      #(3.3);
+      apb_presetn = 1'b0;
+      @(posedge apb_pclk);
+      model.ctrl_change(now_ps(), 2'b11);
+      repeat (3) @(posedge apb_pclk);
+      #(1.0);
+      apb_presetn = 1'b1;
+      apb_last_complete = $realtime;
+      apb_allowed_waits = 1;
+      case (first)
+        0: apb_expect(ADDRESS_CTRL, 32'h3);
+        1: apb_expect(12'h008, 32'h0, 1'b1);
+        default: apb_write(12'h00C, 32'h1, 1'b1);
+      endcase
+      apb_allowed_waits = 0;
+      apb_expect(ADDRESS_CTRL, 32'h3);
+    end
+
     // handshake still works
     drain("reset_apb");
     snapshot_exact("after the APB resets", held);
