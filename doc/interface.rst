@@ -11,7 +11,8 @@ and is the reference for the testbench and the reference model.
 
 All signals are active high unless the name ends in ``_n``. A transfer on
 a valid/ready interface happens on a rising edge of ``clk`` at which both
-valid and ready are high.
+valid and ready are high. Decode may change or withdraw a group that has
+not been transferred.
 
 Ports
 -----
@@ -375,9 +376,10 @@ register before the head is sent. When the head is the newest micro-op in
 the window and the staging register holds the tail, the head is held for
 one cycle so that the two fuse. When the staging register is empty the head
 is sent unfused, so that no micro-op waits for a successor that has not
-arrived. This happens only after a cycle without a decode transfer, or when
-the queue has just emptied. With ``dec_valid`` and ``ren_ready`` held high
-every cross-group pair is fused.
+arrived. This happens only after a cycle without a decode transfer or with
+a transfer of a group in which no slot is valid, or when the queue has just
+emptied. With ``dec_valid`` and ``ren_ready`` held high every cross-group
+pair is fused unless such a group lies between its head and its tail.
 
 A changed fusion enable reaches the queue through a synchronizer, two to
 four ``clk`` cycles after the APB write completes. A pair is judged when the
@@ -406,7 +408,9 @@ accepted in this cycle and one more, so no group is ever lost when
 ``dec_valid`` is held high. The 64-row store holds up to 64 groups.
 
 The rename interface holds ``ren_uop`` and ``ren_side`` stable while
-``ren_valid`` is high and ``ren_ready`` is low.
+``ren_valid`` is high and ``ren_ready`` is low, and ``ren_valid`` stays high
+until the transfer, unless a core reset or the BIST level discards the
+group.
 
 Fill bus
 ~~~~~~~~
@@ -486,8 +490,10 @@ other counters at the rename transfer. After the queue has drained,
 APB never reads the live counters. A write of 1 to ``SNAPSHOT`` bit 0
 while the snapshot is not busy starts a snapshot: all five counters are
 copied in one ``clk`` cycle into holding registers, and the busy bit reads
-1 until the copy has been acknowledged back in the ``apb_pclk`` domain
-(about three ``clk`` and three ``apb_pclk`` cycles). A write while busy is
+1 until the copy has been acknowledged back in the ``apb_pclk`` domain:
+busy reads 1 in every access that completes up to three ``apb_pclk`` edges
+after the edge that completes the write, and 0 from the fourth edge on,
+with ``clk`` at its rated period. A write while busy is
 ignored. The counter registers return the holding registers. A counter
 read while the snapshot is busy returns zero.
 
@@ -547,7 +553,11 @@ BIST run
 ~~~~~~~~
 
 ``bist_run`` is a level. It is cleared by ``tap_trst_n`` and by
-Test-Logic-Reset. While its synchronized copy in ``clk`` is high:
+Test-Logic-Reset. Its synchronized copy in ``clk`` changes on the second
+``clk`` edge after ``bist_run`` changes (on a falling ``tap_tck`` edge, or
+with ``tap_trst_n``), so a group transferred on the first two edges after
+the Update-DR that sets it is discarded, and ``dec_ready`` rises on the edge
+after the copy falls. While the copy is high:
 
 - ``dec_ready`` and ``ren_valid`` are low and the queue holds no traffic;
   everything held in the queue, including a group waiting at rename, is
@@ -650,3 +660,9 @@ from ``scan_in[c]`` to ``scan_out[c]`` on ``clk``. Every register is on a
 chain except the TAP registers and the synchronizer stages. The chain
 order is generated from the layout. The bank write and read enables are
 held off while ``scan_en`` is high.
+
+In capture (``scan_mode`` high, ``scan_en`` low) the block works as in
+function mode, with ``rst_n``, ``apb_presetn`` and the copy of
+``tap_trst_n`` in ``clk`` acting without their synchronizers. To return to
+function mode, assert the three resets, set ``scan_mode`` to 0 and release
+them as at power-up.

@@ -536,16 +536,25 @@ controller, so the read data still run along the row to them. Their
 timing meets (245.6 ps of setup slack at SS into ``bist_mismatch`` in the
 sign-off run of the frozen design), so the placement is left free.
 
-==============================================  ==============================
-Quantity                                        Value
-==============================================  ==============================
-operations for each address and background      10
-operations for a run (7 x 10 x 64)              4,480
-run time at 1.111 ns                            4.98 us
-``bist_run`` into ``clk`` and set-up            under 20 cycles (estimate)
-done back into ``tap_tck``                      up to 3 TCK cycles
-Update-DR to the first capture with done set    about 128 TCK cycles (5.12 us)
-==============================================  ==============================
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - operations for each address and background
+     - 10
+   * - operations for a run (7 x 10 x 64)
+     - 4,480
+   * - run time at 1.111 ns
+     - 4.98 us
+   * - ``bist_run`` into ``clk`` and set-up
+     - under 20 cycles (estimate)
+   * - done back into ``tap_tck``
+     - up to 3 TCK cycles
+   * - Update-DR to the first capture with done set
+     - 127 TCK cycles (5.10 us), from the Update-DR state to the Capture-DR
+       state of the pattern, that is 127.5 periods from the falling edge that
+       sets ``bist_run`` to the rising edge that captures
 
 The synchronized ``bist_run`` level puts the bank multiplexers in BIST
 position and clears the queue when it rises and when it falls, so no

@@ -141,11 +141,14 @@ that record the last read, done rises about 4,485 ``clk`` cycles after
 ``bist_run``. Done returns to ``tap_tck`` through two more flops and is
 seen by the first Capture-DR after them.
 
-We measured the shortest wait by playing patterns whose status capture
-falls 126 and 127 TCK cycles after the Update-DR that sets ``bist_run``,
+The shortest wait was found by playing patterns whose status capture
+comes 126 and 127 TCK cycles after the Update-DR that sets ``bist_run``,
+counted from the Update-DR state to the Capture-DR state of the pattern,
 on the RTL and on the routed netlist ``build/pnr/final.v``. At 126 cycles
-done reads 0, and at 127 the whole status reads as expected, on both. That
-is 5.08 us, 2% above the run itself. The pattern waits 160 cycles
+done reads 0, and at 127 the whole status reads as expected, on both. With
+``clk`` at 1.111 ns, 127 cycles are 127.5 TCK periods from the falling edge
+that sets ``bist_run`` to the rising edge that captures, 5.10 us, 2% above
+the run itself. The pattern waits 160 cycles
 (6.40 us). By the same count it holds for a core clock period up to about
 1.40 ns (710 MHz), with one TCK cycle allowed for the synchronizer. That
 limit is derived and has not been simulated.
@@ -414,6 +417,12 @@ flop, turns on every clock gate through its test enable and holds the bank
 write and read enables off, so a shift never writes a macro. The TAP flops,
 the synchronizer stages and the macros are not on the chains. The macros
 are covered by the BIST.
+
+In capture (``scan_mode`` high, ``scan_en`` low) the block works as in
+function mode, with ``rst_n``, ``apb_presetn`` and the copy of
+``tap_trst_n`` in ``clk`` acting without their synchronizers. To return to
+function mode, assert the three resets, set ``scan_mode`` to 0 and release
+them as at power-up.
 
 .. list-table::
    :header-rows: 1
