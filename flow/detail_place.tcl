@@ -25,6 +25,58 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 
+# PORT BUFFERS BACK BESIDE THEIR PINS
+# The placement improvement keeps wire length, which is the same wherever a
+# port buffer sits on the way from its pin to its logic, so buffers drifted
+# up to 44 um inland. The timing models leave out the port net's resistance
+# between the buffer and the pin, and were then up to 10 ps optimistic at a
+# port. Each port buffer goes back to its pin, and the legalizer finds it the
+# nearest free site. The legalizer keeps other cells out of the fill stages'
+# regions, which line the west and east edges, so the buffers of the fill
+# bus join the region at their pins.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set regions [dict create]
+foreach region [$block getRegions] {
+  dict set regions [$region getName] $region
+}
+set moved 0
+set joined 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(input|output)\d+$} [[$iterm getInst] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  if {[llength $buffers] != 1} {
+    continue
+  }
+  set buffer [lindex $buffers 0]
+  if {[regexp {^fill_(in|out)\[} [$bterm getName] -> direction]} {
+    set name [expr {$direction eq "in" ? "fill_west" : "fill_east"}]
+    if {![dict exists $regions $name]} {
+      error "no region $name for the buffer of [$bterm getName]"
+    }
+    [dict get $regions $name] addInst $buffer
+    incr joined
+  }
+  set pin [$bterm getBBox]
+  set master [$buffer getMaster]
+  set x [expr {[$pin xCenter] - [$master getWidth] / 2}]
+  set y [expr {[$pin yCenter] - [$master getHeight] / 2}]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+  $buffer setLocation $x $y
+  incr moved
+}
+puts "port buffers: $moved moved back to their pins, $joined of them into a fill region"
+detailed_placement
+
 # CHECKS
 check_placement -verbose
 check_macros
