@@ -11,6 +11,11 @@ SPARE_ALLOWANCE = 5.5
 SPARE_ATTEMPTS = 24
 SPARE_LEFS = $(SC_LEF) $(ADDITIONAL_LEFS)
 SPARE_SCRIPTS = eco/spare_place.py scripts/spare_grid.py eco/spares.tcl eco/spares_route.tcl $(SPARE_MIX)
+# A spare flop makes the other flops on its leaf net see their clock later,
+# by up to 2.3 ps at FF in the builds of release 1.4, so no spare flop joins
+# a leaf net that clocks a flop with less than SPARE_LEAF_HOLD ps of hold
+# slack at FF in any mode of the database that the spares go into.
+SPARE_LEAF_HOLD = 13
 sp_env = REPORTS_DIR=$(SP_DIR)/reports ECO_DIR=$(SP_DIR) MODE_SDC_STEM=$(CG_SDC_STEM)
 spare_grid = python3 scripts/spare_grid.py --def $(SP_START).def --mix $(SPARE_MIX) $(addprefix --lef ,$(SPARE_LEFS)) \
 	--reach $(SPARE_REACH) --allowance $(SPARE_ALLOWANCE)
@@ -18,11 +23,23 @@ spare_grid = python3 scripts/spare_grid.py --def $(SP_START).def --mix $(SPARE_M
 .PHONY: sp_place sp_route sp_hold sp_finish sp_layout sp_views sp_check_views sp_equiv sp_reach sp_list \
         sp_parasitics sp_changes sp_picture
 
+# FLOPS WITH LITTLE HOLD SLACK
+$(SP_DIR)/tight_hold.txt: $(call stamp,eco/tight_hold.tcl $(SP_START).odb $(SP_START).spef) \
+                          $(call stamp,$(wildcard $(CG_SDC_STEM)*.sdc) $(SDC_TCL)) $(call stamp,$(ROUTE_FILES))
+	@mkdir -p $(SP_DIR)/logs
+	@for mode in $(ECO_MODES); do \
+	  $(sp_env) CORNERS=FF ECO_MODE=$$mode ECO_FROM=$(SP_START) SPARE_LEAF_HOLD=$(SPARE_LEAF_HOLD) \
+	    TIGHT_OUT=$(SP_DIR)/tight_hold_$$mode.txt $(PNR) -exit eco/tight_hold.tcl > $(SP_DIR)/logs/tight_hold_$$mode.log 2>&1 \
+	    || { tail -5 $(SP_DIR)/logs/tight_hold_$$mode.log; exit 1; }; \
+	  grep '^tight_hold ' $(SP_DIR)/logs/tight_hold_$$mode.log || { echo "FAIL tight_hold: no summary for $$mode"; exit 1; }; \
+	done
+	cat $(foreach mode,$(ECO_MODES),$(SP_DIR)/tight_hold_$(mode).txt) | sort > $@
+
 # PLACE AND ROUTE AMONG HELD WIRES
 sp_place: $(SP_DIR)/held_routed.def
-$(SP_DIR)/held_routed.def: $(call stamp,$(SPARE_SCRIPTS) $(SP_START).odb $(SP_START).def) $(call stamp,$(ROUTE_FILES))
+$(SP_DIR)/held_routed.def: $(call stamp,$(SPARE_SCRIPTS) $(SP_START).odb $(SP_START).def $(SP_DIR)/tight_hold.txt) $(call stamp,$(ROUTE_FILES))
 	@mkdir -p $(SP_DIR)/reports
-	$(sp_env) python3 eco/spare_place.py --start $(SP_START) --dir $(SP_DIR) --grid "$(spare_grid)" \
+	$(sp_env) SPARE_TIGHT_HOLD=$(SP_DIR)/tight_hold.txt python3 eco/spare_place.py --start $(SP_START) --dir $(SP_DIR) --grid "$(spare_grid)" \
 	  --timer "$(PNR) -exit" --rounds $(SPARE_ATTEMPTS) 2>&1 | tee $(SP_DIR)/spare_place.log
 
 $(SP_DIR)/placed.def $(SP_DIR)/placed.nets $(SP_DIR)/held_routed.branches: $(SP_DIR)/held_routed.def ;

@@ -28,14 +28,27 @@ if {[llength $spares] == 0} {
 # it clocks flops alone: one that also feeds a buffer or a clock gate passes
 # the added load on to a whole branch, and on the decode input's gates that
 # cost 16 ps of hold at FF. Leaf nets behind the design's clock gates count
-# too, since the ungated ones alone left flops up to 58 um from a sink.
+# too, since the ungated ones alone left flops up to 58 um from a sink. A
+# leaf net does not qualify if it clocks a flop listed in SPARE_TIGHT_HOLD,
+# one with little hold slack at FF, since a spare flop delays its clock.
+set tight {}
+set stream [open $::env(SPARE_TIGHT_HOLD)]
+foreach line [split [string trim [read $stream]] \n] {
+  if {[llength $line] != 3} {
+    error "SPARE_TIGHT_HOLD: unreadable line '$line'"
+  }
+  dict set tight [lindex $line 0] 1
+}
+close $stream
 set sinks {}
+set tight_nets 0
 foreach net [$block getNets] {
   if {![regexp {^clknet_leaf_\d+_} [$net getName]] || [regexp {_(tap_tck|apb_pclk)$} [$net getName]]} {
     continue
   }
   set points {}
   set leaf 1
+  set has_tight 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -45,13 +58,19 @@ foreach net [$block getNets] {
       set leaf 0
       break
     }
+    if {[dict exists $tight [$inst getName]]} {
+      set has_tight 1
+    }
     set box [$inst getBBox]
     lappend points [list $net [$box xCenter] [$box yCenter]]
   }
-  if {$leaf} {
+  if {$leaf && $has_tight} {
+    incr tight_nets
+  } elseif {$leaf} {
     lappend sinks {*}$points
   }
 }
+puts "spares: $tight_nets flop-only leaf nets left out for a flop under the hold limit, [llength [lsort -unique [lmap sink $sinks {lindex $sink 0}]]] qualify"
 if {[llength $sinks] == 0} {
   error "no leaf net of the clk tree"
 }
