@@ -25,31 +25,34 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 
-# PORT BUFFERS BACK BESIDE THEIR PINS
+# OUTPUT BUFFERS BACK BESIDE THEIR PINS
 # The placement improvement keeps wire length, which is the same wherever a
-# port buffer sits on the way from its pin to its logic, so buffers drifted
-# up to 44 um inland. The timing models leave out the port net's resistance
-# between the buffer and the pin, and were then up to 10 ps optimistic at a
-# port. Each port buffer goes back to its pin, and the legalizer finds it the
-# nearest free site. The legalizer keeps other cells out of the fill stages'
-# regions, which line the west and east edges, so the buffers of the fill
-# bus join the region at their pins.
+# port buffer sits between its pin and its logic, so port buffers drift
+# inland, 9 um at the median and up to 44 um. The timing models leave out
+# the wire from an output's buffer to its pin, and were then up to 10 ps
+# optimistic at an output; an input's arc starts at its pin and takes in
+# its wire. Each output buffer therefore goes back to its pin, and the
+# legalizer gives it the nearest free site. The legalizer keeps other cells
+# out of the fill stages' regions, so the fill bus's output buffers join
+# the region at the east edge. Input buffers stay where they are: taken to
+# the north edge too, they crowded it, and the fill bus's nets that cross
+# the die beneath it detoured by up to 240 um in the slew repair.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set regions [dict create]
-foreach region [$block getRegions] {
-  dict set regions [$region getName] $region
+set fill_region [$block findRegion fill_east]
+if {$fill_region eq "NULL"} {
+  error "no region fill_east for the fill bus's output buffers"
 }
 set moved 0
 set joined 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
     continue
   }
   set buffers {}
   foreach iterm [$net getITerms] {
-    if {[regexp {^(input|output)\d+$} [[$iterm getInst] getName]]} {
+    if {[regexp {^output\d+$} [[$iterm getInst] getName]]} {
       lappend buffers [$iterm getInst]
     }
   }
@@ -57,12 +60,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set buffer [lindex $buffers 0]
-  if {[regexp {^fill_(in|out)\[} [$bterm getName] -> direction]} {
-    set name [expr {$direction eq "in" ? "fill_west" : "fill_east"}]
-    if {![dict exists $regions $name]} {
-      error "no region $name for the buffer of [$bterm getName]"
-    }
-    [dict get $regions $name] addInst $buffer
+  if {[string match {fill_out\[*} [$bterm getName]]} {
+    $fill_region addInst $buffer
     incr joined
   }
   set pin [$bterm getBBox]
@@ -74,7 +73,7 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation $x $y
   incr moved
 }
-puts "port buffers: $moved moved back to their pins, $joined of them into a fill region"
+puts "output buffers: $moved moved back to their pins, $joined of them into the fill region"
 detailed_placement
 
 # CHECKS
