@@ -37,7 +37,7 @@ foreach line [split [string trim [read $stream]] \n] {
   if {[llength $line] != 3} {
     error "SPARE_TIGHT_HOLD: unreadable line '$line'"
   }
-  dict set tight [lindex $line 0] 1
+  dict set tight [string map {\\ {}} [lindex $line 0]] 1
 }
 close $stream
 set sinks {}
@@ -58,7 +58,8 @@ foreach net [$block getNets] {
       set leaf 0
       break
     }
-    if {[dict exists $tight [$inst getName]]} {
+    # The database keeps the DEF's escapes in a name, the timer does not.
+    if {[dict exists $tight [string map {\\ {}} [$inst getName]]]} {
       set has_tight 1
     }
     set box [$inst getBBox]
