@@ -189,6 +189,22 @@ dict for {cluster insts} $clusters {
       $inst setDoNotTouch 1
     }
   }
+  # A tie cell that is nearest to no input keeps its output open, as the
+  # other spares do: a net with its driver alone has nothing to route.
+  foreach tie $ties {
+    set net [lindex $tie 0]
+    if {[llength [$net getITerms]] == 1} {
+      set name [$net getName]
+      set iterm [lindex [$net getITerms] 0]
+      set tie_cell [$iterm getInst]
+      $tie_cell setDoNotTouch 0
+      $iterm disconnect
+      $tie_cell setDoNotTouch 1
+      odb::dbNet_destroy $net
+      set changed [lsearch -all -inline -not -exact $changed $name]
+      puts "spares: $name has no input to tie, the tie cell's output is left open"
+    }
+  }
 }
 
 # LEGALITY
