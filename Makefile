@@ -379,8 +379,11 @@ RELEASED_OUT_1000 = build/signoff/uoq-1000
 # check alone, in a configuration of its own (see its file), on two
 # databases of a grade, and the later one is held to a share of the earlier
 # and to a bound. Release 1.3 must save at least a fifth of release 1.2's
-# figure (72.16 mW at 900 MHz and 79.56 mW at 1.0 GHz), and release 1.4 may
-# spend at most 1% more than release 1.3 (51.79 and 56.84 mW). The two
+# figure (72.16 mW at 900 MHz and 79.56 mW at 1.0 GHz), and the spare stage
+# may spend at most 1% more than the clock-gated stage that it is built on.
+# The spare stage's bounds are 1.01 times the clock-gated stage of release
+# 1.5's layout (52.35 mW at 900 MHz, 56.20 mW at 1.0 GHz); release 1.4's were
+# 1.01 times release 1.3's (52.31 and 57.41 mW). The two
 # measurements of a grade follow one another, since each holds the whole
 # workload's activity in memory beside the grade's sign-off run. make
 # average-released-1.0 measures release 1.0 alone, for the record of the
@@ -389,8 +392,8 @@ AVERAGE_RATIO_cg = 0.80
 AVERAGE_RATIO_sp = 1.01
 AVERAGE_BOUND_cg-900  = 57.7
 AVERAGE_BOUND_cg-1000 = 63.6
-AVERAGE_BOUND_sp-900  = 52.31
-AVERAGE_BOUND_sp-1000 = 57.41
+AVERAGE_BOUND_sp-900  = 52.87
+AVERAGE_BOUND_sp-1000 = 56.76
 AVERAGE_BEFORE_cg = released
 AVERAGE_BEFORE_sp = cg
 AVERAGE_VARS_released-1.0  = design=design.json layout=build/pnr/final netlist=build/synth/uoq.v \

@@ -2,7 +2,8 @@ include = ["signoff/uoq.limits.toml", "signoff/uoq_power_sources.toml", "signoff
 name = "uoq-sp"
 design = "designs/uoq_cg.json"
 
-# Release 1.4 at 900 MHz: spare-cell clusters added to release 1.3 as an ECO.
+# Release 1.4 and 1.5 at 900 MHz: spare-cell clusters added as an ECO to the
+# clock-gated database of the same layout (release 1.3's for release 1.4).
 # The netlist is the patched RTL's synthesis, as for release 1.3.
 [vars]
 layout = "build/sp/final"
@@ -65,7 +66,8 @@ figure = "setup_slack_ns"
 min = 0.0
 
 # Full-drain power may rise by the spares' leakage and the spare flops'
-# clock pins, at most 1% over release 1.3's under the same window.
+# clock pins: at most 75.50 mW, 1.01 times release 1.3's 74.75 mW, which is
+# below 1.01 times the clock-gated stage of release 1.5's layout (75.39 mW).
 [[goal]]
 figure = "power_mw"
 max = 75.50

@@ -2,7 +2,8 @@ include = ["signoff/uoq_1000.limits.toml", "signoff/uoq_power_sources.toml", "si
 name = "uoq-sp-1000"
 design = "designs/uoq_cg_1000.json"
 
-# Release 1.4 at 1.0 GHz: spare-cell clusters added to release 1.3 as an ECO.
+# Release 1.4 and 1.5 at 1.0 GHz: spare-cell clusters added as an ECO to the
+# clock-gated database of the same layout (release 1.3's for release 1.4).
 # The netlist is the patched RTL's synthesis, as for release 1.3.
 [vars]
 layout = "build/g1000/sp/final"
@@ -65,10 +66,11 @@ figure = "setup_slack_ns"
 min = 0.0
 
 # Full-drain power may rise by the spares' leakage and the spare flops'
-# clock pins, at most 1% over release 1.3's under the same window.
+# clock pins: at most 82.42 mW, 1.01 times the clock-gated stage of release
+# 1.5's layout (81.61 mW), which is below 1.01 times release 1.3's 82.29 mW.
 [[goal]]
 figure = "power_mw"
-max = 83.11
+max = 82.42
 
 # GENERATED VIEWS
 [[rebuilt]]
