@@ -81,10 +81,17 @@ proc scan_enable_points {nets} {
   return $points
 }
 
-proc nearest_net {points x y} {
+# A net serves one bank's two gates at most. Several banks drew one leaf net
+# of the scan enable tree, whose flops run along the macro row: in the first
+# layout of the mended RTL five banks of the 1.0 GHz grade took one BUFx4's
+# net and the test enables reached 0.329 ns of slew at SS against 0.32.
+proc nearest_net {points x y taken} {
   set best ""
   foreach point $points {
     lassign $point net ix iy
+    if {$net in $taken} {
+      continue
+    }
     set distance [expr {abs($ix - $x) + abs($iy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
@@ -111,6 +118,7 @@ set dbu [$block getDbUnitsPerMicron]
 set offset [expr {round($::env(CG_GATE_OFFSET) * $dbu)}]
 set touched {}
 set changes {}
+set scan_taken {}
 foreach macro [lsort [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]] {
   set macro [$block findInst $macro]
@@ -133,7 +141,11 @@ foreach macro [lsort [lmap inst [$block getInsts] {
   }
   lappend touched $feed
 
-  set scan_net [nearest_net $scan_points $x $y]
+  set scan_net [nearest_net $scan_points $x $y $scan_taken]
+  if {$scan_net eq ""} {
+    error "$bank: no net of the scan enable tree is left for its test enables"
+  }
+  lappend scan_taken $scan_net
   lappend touched $scan_net
   foreach {pin enable_pin gate_name} {wclk wen_in u_write_gate rclk ren_in u_read_gate} {
     # The enable is taken at the macro pin, from its last buffer. Taken
