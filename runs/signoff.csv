@@ -88,33 +88,33 @@ uoq-sp,bench_empty_queue_latency_cycles,5
 uoq-sp,bench_power_from_ns,634.4
 uoq-sp,bench_power_to_ns,1346.1
 uoq-sp,bench_uops_per_cycle,8
-uoq-sp,cell_area_um2,6269.55
+uoq-sp,cell_area_um2,6383.43
 uoq-sp,core_area_um2,16799.2
 uoq-sp,die_area_um2,17090.3
-uoq-sp,excepted_endpoints,7256
+uoq-sp,excepted_endpoints,7566
 uoq-sp,exceptions,25
-uoq-sp,hold_slack_ns,0.01029
+uoq-sp,hold_slack_ns,0.010385
 uoq-sp,max_delays_ns,42.222
 uoq-sp,period_ns,1.111
-uoq-sp,power_mw,74.8146
-uoq-sp,setup_slack_ns,0.098871
-uoq-sp,synth_cells,32803
-uoq-sp,timed_endpoints,79683
-uoq-sp,wire_length_um,586874
+uoq-sp,power_mw,75.4534
+uoq-sp,setup_slack_ns,0.143841
+uoq-sp,synth_cells,32808
+uoq-sp,timed_endpoints,79649
+uoq-sp,wire_length_um,568675
 uoq-sp-1000,bench_empty_queue_latency_cycles,5
 uoq-sp-1000,bench_power_from_ns,574.5
 uoq-sp-1000,bench_power_to_ns,1214.5
 uoq-sp-1000,bench_uops_per_cycle,8
-uoq-sp-1000,cell_area_um2,6373.12
+uoq-sp-1000,cell_area_um2,6350.67
 uoq-sp-1000,core_area_um2,16799.2
 uoq-sp-1000,die_area_um2,17090.3
-uoq-sp-1000,excepted_endpoints,7244
+uoq-sp-1000,excepted_endpoints,7568
 uoq-sp-1000,exceptions,25
-uoq-sp-1000,hold_slack_ns,0.010784
+uoq-sp-1000,hold_slack_ns,0.011042
 uoq-sp-1000,max_delays_ns,42
 uoq-sp-1000,period_ns,1
-uoq-sp-1000,power_mw,82.3636
-uoq-sp-1000,setup_slack_ns,0.09709
-uoq-sp-1000,synth_cells,32883
-uoq-sp-1000,timed_endpoints,79649
-uoq-sp-1000,wire_length_um,552772
+uoq-sp-1000,power_mw,81.6893
+uoq-sp-1000,setup_slack_ns,0.088978
+uoq-sp-1000,synth_cells,33011
+uoq-sp-1000,timed_endpoints,79620
+uoq-sp-1000,wire_length_um,542728
