@@ -532,3 +532,39 @@ are listed in the same form.
        untouched net equals release 1.3's, so that the new wires alone
        account for the moved capacitance.
      - ``make sp_parasitics``; the run record Release 1.4 held leaf nets
+   * - **APB read data lost in a wait state.** An access whose setup phase
+       is sampled in the last cycle of an APB reset waits one cycle for
+       ``apb_pready``. The read data and error flag were loaded at the end
+       of the setup phase and cleared on the next edge, so they were gone
+       in the cycle in which ``apb_pready`` was high: a read of ``CTRL``
+       completed with 0, and accesses to unmapped addresses without
+       ``apb_pslverr``.
+     - serious
+     - The read data and error flag keep their values on every edge of an
+       access phase with ``apb_pready`` low (Interface specification,
+       section APB registers). Both grades are laid out anew from the
+       mended RTL.
+     - ``reset_apb`` run, accesses started in the cycle in which
+       ``apb_presetn`` is released
+   * - **Timing models optimistic at outputs.** The placement left port
+       buffers up to 44 um from their pins, and the timing models leave
+       out the wire from an output's buffer to its pin: 10.0 ps optimistic
+       at ``tap_tdo`` in the first 1.0 GHz layout of the mended RTL.
+     - serious
+     - Output buffers go back beside their pins after placement (Design
+       plan, section Size). Inputs stay: their arcs take in the
+       wire.
+     - ``make check-views``, model against timer at every probed port
+   * - **Spare flops on leaf nets with little hold.** A spare flop makes
+       every flop on its leaf net see the clock later; the first 1.0 GHz
+       layout of the mended RTL fell to 9.56 ps of hold at FF.
+     - serious
+     - No spare flop joins a leaf net that clocks a flop with less than
+       13 ps of hold at FF (Design plan, section Spare cells).
+     - the spare stage's first timing check; sign-off slack at FF
+   * - **Several banks on one scan-enable net.** The clock gates' test
+       enables took the nearest net of the scan-enable tree, and five
+       1.0 GHz banks took one, at 0.329 ns of slew at SS.
+     - serious
+     - A net of the scan-enable tree serves one bank at most.
+     - sign-off ``electrical`` slew check

@@ -423,8 +423,12 @@ Its value in the first two cycles after power-up is unknown.
 APB registers
 -------------
 
-APB has no wait states: ``apb_pready`` is high in every access phase while
-the APB domain is out of reset. ``apb_paddr[11:2]`` selects the register.
+``apb_pready`` is high in every access phase while the APB domain is out
+of reset, so an access waits only when its access phase begins while the
+synchronized APB reset is still asserted. ``apb_prdata`` and
+``apb_pslverr`` keep their values through every access cycle in which
+``apb_pready`` is low, and are sampled in the cycle in which it is high.
+``apb_paddr[11:2]`` selects the register.
 An access to an address that is not in the table, or with
 ``apb_paddr[1:0]`` not zero, completes with ``apb_pslverr`` high, reads
 zero and writes nothing. Writes to a read-only register are ignored

@@ -993,6 +993,17 @@ The layout adds cells on top of that count.
 Every switching port has a buffer of its own, inserted at detailed
 placement once the chains, and with them the scan ports, exist. The three
 clock ports and the 30 ``apb_pwdata`` bits that drive nothing get none.
+After the placement's repairs each output's buffer is set at its pin and
+the legalizer gives it the nearest free site; the fill bus's output
+buffers join the east fill region, which the legalizer keeps other cells
+out of. The placement improvement keeps wire length, which is the same
+wherever a buffer sits between its pin and its logic, and had left port
+buffers up to 44 um inland. The timing models leave out the wire from an
+output's buffer to its pin, and were then up to 10 ps optimistic at an
+output. An input's arc starts at its pin and takes in its wire, so input
+buffers stay where placement leaves them: taken to the north edge too,
+they lined it, and the slew repair after routing did not converge at
+900 MHz (run record Release 1.5).
 The trial placement inserted 1,169 hold buffers with ideal clocks (run
 record Trial placement at WINDOW_DEPTH 24), which does not yet show the
 count after the clock tree.
@@ -1443,6 +1454,12 @@ on it. Leaf nets behind the design's own clock gates count.
 - Distances are measured on the sink positions of release 1.3 before any
   spare is added, so that no spare flop joins a net only because an
   earlier spare joined it.
+- A leaf net that clocks a flop with less than 13 ps of hold slack at FF,
+  in any mode of the database that the spares go into, does not qualify
+  (``SPARE_LEAF_HOLD``). The spare flop's load makes every flop on its
+  leaf net see the clock later, by up to 2.3 ps at FF, and without this
+  rule the first layout of the mended RTL fell to 9.56 ps of hold at FF
+  at 1.0 GHz.
 
 Grid
 ~~~~
@@ -1640,6 +1657,15 @@ FF fell by 0.77 ps at 900 MHz, to 10.29 ps: the worst end is a fill-bus
 input whose capture flop is on a leaf net that gained a spare flop, and
 the sinks of such nets arrive up to 1.3 ps later at FF (run record
 Release 1.4 held leaf nets).
+
+Release 1.5 builds the same stages on the layout of the mended RTL, with
+the leaf-net rule of 13 ps above. Its spare stage has 60 clusters (4
+fill-in) and 1,030 spares at 900 MHz and 59 clusters (3 fill-in) and 1,011
+spares at 1.0 GHz, the farthest cell 19.58 and 19.49 um from a whole
+cluster. Hold at FF is 10.39 and 11.04 ps with no hold round, setup at SS
++143.8 and +89.0 ps, full-drain power 75.45 and 81.69 mW (bounds 75.50 and
+82.42 mW) and average power 52.41 and 56.28 mW, each within 1.01 times
+the clock-gated stage of the same layout (run record Release 1.5).
 
 Verification
 ------------

@@ -452,10 +452,10 @@ Chains
 ~~~~~~
 
 The figures below come from the chain file that the chain stitch stage
-writes, committed as ``signoff/uoq_scan_chains.txt`` for the layout with
-the 2 um M8 and M9 straps, and the two tables are written from it by
+writes, committed as ``signoff/uoq_scan_chains.txt`` for the 900 MHz
+layout of release 1.5, and the two tables are written from it by
 ``scripts/chain_summary.py``. The stage's log gives the same totals: 24
-chains, 6,940 flops, lengths 289 to 290, 17 lockup latches and 264 scan
+chains, 6,940 flops, lengths 289 to 290, 11 lockup latches and 264 scan
 enable buffers.
 
 Every scan flop is an ``SDFH`` with only an inverted output, so a chain of
@@ -472,11 +472,11 @@ Chain   Flops  Lockup latches   ``scan_out`` against input
 3       290    0                same
 4       289    0                inverted
 5       289    1                inverted
-6       289    3                inverted
+6       289    1                inverted
 7       289    1                inverted
 8       289    1                inverted
-9       289    1                inverted
-10      289    1                inverted
+9       289    2                inverted
+10      289    0                inverted
 11      289    0                inverted
 12      289    0                inverted
 13      289    0                inverted
@@ -484,18 +484,18 @@ Chain   Flops  Lockup latches   ``scan_out`` against input
 15      289    0                inverted
 16      289    0                inverted
 17      289    1                inverted
-18      289    2                inverted
+18      289    1                inverted
 19      289    0                inverted
 20      289    2                inverted
-21      289    3                inverted
-22      289    1                inverted
+21      289    1                inverted
+22      289    0                inverted
 23      289    0                inverted
 ======  =====  ===============  ==========================
 
 The 36 ``apb_pclk`` flops (APB read data, error, fusion enables and
-snapshot request) sit at the heads of chains 5 to 10. Each of those chains
+snapshot request) sit at the heads of chains 5 to 9. Each of those chains
 has a ``DLLx1`` lockup latch on ``apb_pclk`` where it passes to the ``clk``
-flops. The other eleven latches are on ``clk`` and sit where a hop is longer
+flops. The other six latches are on ``clk`` and sit where a hop is longer
 than 40 um, which the stitch takes as a change of clock branch. A latch is
 clocked by the flop before it.
 
@@ -503,17 +503,15 @@ clocked by the flop before it.
 Chain   Position (elements from 0)    Clock        Reason
 ======  ============================  ===========  =========================
 5       6                             apb_pclk     ``apb_pclk`` to ``clk``
-6       6                             apb_pclk     ``apb_pclk`` to ``clk``
-6       84, 231                       clk          long hop
-7       9                             apb_pclk     ``apb_pclk`` to ``clk``
-8       7                             apb_pclk     ``apb_pclk`` to ``clk``
+6       3                             apb_pclk     ``apb_pclk`` to ``clk``
+7       10                            apb_pclk     ``apb_pclk`` to ``clk``
+8       14                            apb_pclk     ``apb_pclk`` to ``clk``
 9       3                             apb_pclk     ``apb_pclk`` to ``clk``
-10      5                             apb_pclk     ``apb_pclk`` to ``clk``
-17      208                           clk          long hop
-18      78, 223                       clk          long hop
-20      195, 212                      clk          long hop
-21      75, 92, 194                   clk          long hop
-22      144                           clk          long hop
+9       138                           clk          long hop
+17      206                           clk          long hop
+18      208                           clk          long hop
+20      106, 195                      clk          long hop
+21      79                            clk          long hop
 ======  ============================  ===========  =========================
 
 Hold and skew in shift, lockup latches included, are judged by sign-off
