@@ -39,3 +39,7 @@ r22_record_900,ffb773d,signoff,24,32803,0.099,0,0.010,,0,6269.5,"release 1.4 sec
 r22_record_1000,ffb773d,signoff,24,32883,0.097,0,0.011,,0,6373.1,"release 1.4 second build at 1.0 GHz, same record run: SIGNOFF PASS uoq-sp-1000, 30 checks; own checks, spare reach (19.74 um), equivalence, views pass; 82.36 mW full drain, average 56.91 mW against 56.84; 76 min 17 s for both grades"
 r22_release_900,53fadd8,signoff,24,32803,0.099,0,0.010,,0,6269.5,"release 1.4 second build at 900 MHz, make signoff --release from a clean checkout: SIGNOFF PASS uoq-sp, 31 checks with record 19 of 19; own checks, spare reach, equivalence, views pass; average power 51.85 mW against 51.79; 85 min 10 s for both grades"
 r22_release_1000,53fadd8,signoff,24,32883,0.097,0,0.011,,0,6373.1,"release 1.4 second build at 1.0 GHz, same release run: SIGNOFF PASS uoq-sp-1000, 31 checks with record 19 of 19; own checks, spare reach, equivalence, views pass; average power 56.91 mW against 56.84; final DEF equal to the record run's"
+r23_record_900,8956a22,signoff,24,32782,0.144,0,0.010,,0,,"release 1.5 at 900 MHz, mended APB registers laid out anew, record run: SIGNOFF PASS uoq-sp, 30 checks; own checks, spare reach (19.58 um), equivalence, views pass; 75.45 mW full drain, average 52.41 mW against 52.35"
+r23_record_1000,8956a22,signoff,24,32985,0.089,0,0.011,,0,,"release 1.5 at 1.0 GHz, same record run: SIGNOFF PASS uoq-sp-1000, 30 checks; own checks, spare reach (19.49 um), equivalence, views pass; 81.69 mW full drain, average 56.28 mW against 56.20"
+r23_release_900,82bb4df,signoff,24,32782,0.144,0,0.010,,0,,"release 1.5 at 900 MHz, make signoff --release from a clean checkout: SIGNOFF PASS uoq-sp, 31 checks with record 19 of 19; own checks, spare reach, equivalence, views pass; 62 min 44 s for both grades"
+r23_release_1000,82bb4df,signoff,24,32985,0.089,0,0.011,,0,,"release 1.5 at 1.0 GHz, same release run: SIGNOFF PASS uoq-sp-1000, 31 checks with record 19 of 19; final DEFs equal to the record run's"
