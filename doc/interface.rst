@@ -495,11 +495,14 @@ APB never reads the live counters. A write of 1 to ``SNAPSHOT`` bit 0
 while the snapshot is not busy starts a snapshot: all five counters are
 copied in one ``clk`` cycle into holding registers, and the busy bit reads
 1 until the copy has been acknowledged back in the ``apb_pclk`` domain:
-busy reads 1 in every access that completes up to three ``apb_pclk`` edges
+busy reads 1 in every read that completes up to three ``apb_pclk`` edges
 after the edge that completes the write, and 0 from the fourth edge on,
-with ``clk`` at its rated period. A write while busy is
-ignored. The counter registers return the holding registers. A counter
-read while the snapshot is busy returns zero.
+with ``clk`` at its rated period. A write while busy is ignored. With
+``clk`` at its rated period, a write of 1 that completes on the second
+edge after the edge that completes the starting write is ignored, and one
+that completes on the third edge or later starts a new snapshot. The
+counter registers return the holding registers. A counter read while the
+snapshot is busy returns zero.
 
 Memory BIST and TAP
 -------------------
