@@ -64,5 +64,9 @@ export HOLD_REPAIR_ARGS = -hold_missed_only -skip_size_down
 
 # CLOCK TREE
 # The skew bound is an option of this router's tree builder only; the flow
-# takes the value from CTS_MAX_SKEW in its settings.
-export CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
+# takes the value from CTS_MAX_SKEW in its settings. The tree builder times
+# the data paths and spends skew on them; CTS_DATA_PATHS=0 on the command
+# line builds the tree on the clock alone, for trials (README.rst, Clock
+# tree at 900 MHz). The released layouts keep the default.
+CTS_DATA_PATHS ?= 1
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW)$(if $(filter 0,$(CTS_DATA_PATHS)), -no_timing)
