@@ -31,12 +31,15 @@ OWN_DIR   = $(GRADE_DIR)/own
 # Each input has a stamp with its hash, rewritten only when the hash changes,
 # and targets depend on the stamps. Each grade keeps its own stamps, so that
 # both can build side by side.
+# The hash goes first to a file named by the shell's process number, so that
+# two makes that check one stamp at once, as both grades do with the shared
+# copies of the clock-gating ECO, never remove each other's file.
 STAMP_DIR = $(GRADE_DIR)/stamps
 stamp = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
 $(STAMP_DIR)/%.sha256: %
 	@mkdir -p $(@D)
-	@sha256sum $< | cut -d' ' -f1 > $@.new; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $< | cut -d' ' -f1 > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # The grade's settings are plain assignments, so that a make of one grade
 # called from a make of the other takes nothing from its environment.

@@ -16,8 +16,8 @@ CG_STAMP_DIR = $(CG_SRC_DIR)/stamps
 cg_stamp = $(patsubst %,$(CG_STAMP_DIR)/%.sha256,$(1))
 $(CG_STAMP_DIR)/%.sha256: %
 	@mkdir -p $(@D)
-	@sha256sum $< | cut -d' ' -f1 > $@.new; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $< | cut -d' ' -f1 > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # Applies patch $(2) from the root of copy $(1), and keeps the log beside it.
 apply_patch = patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(1) < $(2) > $(1).log 2>&1 \
