@@ -43,3 +43,6 @@ r23_record_900,8956a22,signoff,24,32782,0.144,0,0.010,,0,,"release 1.5 at 900 MH
 r23_record_1000,8956a22,signoff,24,32985,0.089,0,0.011,,0,,"release 1.5 at 1.0 GHz, same record run: SIGNOFF PASS uoq-sp-1000, 30 checks; own checks, spare reach (19.49 um), equivalence, views pass; 81.69 mW full drain, average 56.28 mW against 56.20"
 r23_release_900,82bb4df,signoff,24,32782,0.144,0,0.010,,0,,"release 1.5 at 900 MHz, make signoff --release from a clean checkout: SIGNOFF PASS uoq-sp, 31 checks with record 19 of 19; own checks, spare reach, equivalence, views pass; 62 min 44 s for both grades"
 r23_release_1000,82bb4df,signoff,24,32985,0.089,0,0.011,,0,,"release 1.5 at 1.0 GHz, same release run: SIGNOFF PASS uoq-sp-1000, 31 checks with record 19 of 19; final DEFs equal to the record run's"
+r24_reports,78555ac,reports,24,,,,,,,,"release 1.5 report targets on the record build of 8956a22: sp_parasitics pass on both grades; leaf-net sinks clocked at most 2.22 ps (900 MHz) and 1.98 ps (1.0 GHz) later at FF; shift with scan_en free, every slack positive; cg_gate_cases pass"
+r24_first_layout,e82f50f,clock-gated,24,,0.156,0,0.011,4226,0,,"first layout of the mended RTL built again to the clock-gated stage at 900 MHz: average power 51.467 mW as first measured; clk tree of 365 buffers against release 1.5's 739"
+r24_tree_trial,78555ac,clock-gated,24,,0.125,0,0.011,4062,0,,"trial, not signed off: release 1.5's 900 MHz placement with the clk tree built on the clock alone (CTS_DATA_PATHS=0): 354 buffers; clock-gated stage average power 51.34 mW against 52.35 mW"

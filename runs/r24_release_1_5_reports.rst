@@ -1,0 +1,228 @@
+Release 1.5 reports and the 900 MHz clock tree
+==============================================
+
+This record holds the report targets that release 1.5 had not run, on the
+layouts of its record run, and the cause of the rise in the 900 MHz
+grade's average power from release 1.4 to 1.5. No layout of the release
+changed.
+
+The reports ran on the build of the record run of commit 8956a22 (run
+record Release 1.5), in ``build/sp``, ``build/cg`` and ``build/g1000``,
+from a checkout of commit 78555ac, whose layout inputs equal 8956a22's:
+before each run every stamp's hash was checked against its file, and the
+final DEFs against the record run's (``sp`` dc9ab3cdb2b96f89, ``g1000/sp``
+9a94f63b949f3cfb).
+
+Runs
+----
+
+=====================  =======  ===========================================  ==========================================
+Run                    Commit   Command                                      Result
+=====================  =======  ===========================================  ==========================================
+parasitics             78555ac  ``make sp_parasitics``, and with             pass on both grades
+                                ``GRADE=1000``
+leaf-net arrival       78555ac  ``make sp_leaf_arrivals``, and with          tables below
+                                ``GRADE=1000``
+shift, scan_en free    78555ac  ``make clock_gate_timing GATE_MODES=shift    every slack positive
+                                GATE_FREE_SCAN_EN=1
+                                GATE_LAYOUT=build/sp/final``, and the
+                                1.0 GHz spare layout with ``GRADE=1000``
+gated-clock bench      78555ac  ``make cg_gate_cases``                       pass
+first layout again     e82f50f  ``make cg_build_900`` and ``make             average power 51.467 mW, the first
+                                average-cg-900`` on a clean checkout         layout's figure
+tree on the clock      78555ac  ``make cg_build_900 CTS_DATA_PATHS=0``       354 clock buffers; average power
+alone (trial)                   and ``make average-cg-900`` on a copy of     51.34 mW
+                                the record build
+CI                     78555ac  ``.ci/run``                                  pass, exit 0 after 570 s
+=====================  =======  ===========================================  ==========================================
+
+``CTS_DATA_PATHS`` is a switch of the tools include (``tools/README.rst``,
+Clock tree at 900 MHz); the trial set the router's tree options to the
+string that the switch gives, on the command line, before the switch was
+committed in c5a038f.
+
+Parasitics of the nets left alone
+---------------------------------
+
+``make sp_parasitics`` compares each grade's final SPEF with that of its
+clock-gated stage, net by net, leaving out the spare ECO's nets: the tie
+nets and the leaf nets that gained a branch (155 at 900 MHz, 148 at
+1.0 GHz). First with ``--wiring-only`` on the final extraction:
+
+==========================================  ==============  ==============
+Figure                                      900 MHz         1.0 GHz
+==========================================  ==============  ==============
+untouched nets compared                     48,016          48,370
+identical                                   42,423          42,364
+resistors or ground caps otherwise changed  0               0
+same resistors, capacitance moved           5,593           6,006
+largest move in per cent                    49.89%          53.36%
+largest move in fF                          0.742 fF        0.815 fF
+median move                                 0.012%          0.010%
+==========================================  ==============  ==============
+
+::
+
+    PASS spef_compare: 48016 untouched nets keep their resistors, 5593 of them with capacitance moved
+    def_restore: 46 nets given their earlier wiring and 109 nets left without wiring in build/sp/restored.def
+    PASS spef_compare: 48016 untouched nets equal
+    PASS spef_compare: 48370 untouched nets keep their resistors, 6006 of them with capacitance moved
+    def_restore: 42 nets given their earlier wiring and 106 nets left without wiring in build/g1000/sp/restored.def
+    PASS spef_compare: 48370 untouched nets equal
+
+As in release 1.4, the moved capacitance is the coupling to the spare
+ECO's new wires: with those wires set back, every untouched net's
+parasitics equal the clock-gated stage's.
+
+Clock arrival on the changed leaf nets
+--------------------------------------
+
+``make sp_leaf_arrivals`` times every sink of the leaf nets that gained a
+spare flop, in the clock-gated stage and in the spare stage, midway
+between early and late arrival, in the functional mode. Arrival after
+minus before, in ps:
+
+==========================  ==========  =====  ======  =====  =====  =====
+Grade and corner            leaf nets   sinks  spares  min    max    mean
+==========================  ==========  =====  ======  =====  =====  =====
+900 MHz, FF                 46          762    49      0.06   2.22   0.58
+900 MHz, SS                 46          762    49      0.17   4.12   1.09
+1.0 GHz, FF                 42          1122   48      0.12   1.98   0.44
+1.0 GHz, SS                 42          1122   48      0.21   3.51   0.80
+==========================  ==========  =====  ======  =====  =====  =====
+
+The largest shifts are on ``clknet_leaf_99_clk`` at 900 MHz (27 sinks,
+two spare flops, 1.96 to 2.22 ps at FF) and ``clknet_leaf_20_clk`` at
+1.0 GHz (23 sinks, one spare flop, 1.20 to 1.98 ps at FF). Release 1.4's
+largest was 1.29 ps at FF at 900 MHz (run record Release 1.4 held leaf
+nets). A later clock on a leaf net costs hold on the paths that end at its
+flops and adds hold to the paths that start there; sign-off's hold at FF,
+10.39 and 11.04 ps, is measured on the spare layouts and includes it. The
+per-net tables are ``build/sp/reports/leaf_FF.txt`` and ``leaf_SS.txt``,
+and the same under ``build/g1000/sp``.
+
+Shift with scan_en free
+-----------------------
+
+In shift the clock gates' test enable is held at 1 and the timer passes no
+clock edge to the macros (README, open items). ``make clock_gate_timing
+GATE_MODES=shift GATE_FREE_SCAN_EN=1`` takes the case analysis off
+``scan_en`` and times the paths of both its values at the shift period, on
+the spare layouts of release 1.5. Worst slack in ps:
+
+======  =======  ===========  ==========  ============  ===========  ============  ===========
+Corner  Grade    input setup  input hold  output setup  output hold  enable setup  enable hold
+======  =======  ===========  ==========  ============  ===========  ============  ===========
+SS      900 MHz  +5508.2      +71.4       +9032.8       +173.6       +5478.8       +242.2
+SS      1.0 GHz  +5519.9      +88.9       +9109.9       +118.5       +5494.3       +228.9
+TT      900 MHz  +5633.6      +37.5       +9311.1       +174.4       +5610.7       +179.5
+TT      1.0 GHz  +5642.1      +46.8       +9375.7       +132.5       +5621.1       +160.3
+FF      900 MHz  +5685.5      +12.8       +9386.3       +113.2       +5683.0       +143.8
+FF      1.0 GHz  +5694.6      +17.2       +9452.7       +81.1        +5687.1       +123.7
+======  =======  ===========  ==========  ============  ===========  ============  ===========
+
+Input columns are paths into a macro's pins, output columns paths from its
+read data, enable columns the clock gates' enable pins. The worst macro
+input hold is at FF, 12.8 ps at ``u_bank3.u_ram/wdata_in[23]`` (900 MHz)
+and 17.2 ps at ``u_bank8.u_ram/wdata_in[7]`` (1.0 GHz); release 1.3 had
+12.2 ps at 900 MHz (run record Release 1.3 clock gates). The block's worst
+hold in this run is 10.39 and 11.04 ps at FF, equal to sign-off's worst
+hold of each grade.
+The reports are ``build/sp/reports/shift_free/report.txt`` and
+``build/g1000/sp/reports/shift_free/report.txt``.
+
+Gated-clock bench
+-----------------
+
+::
+
+    PASS cg_gate_cases: the bench passed on the patched sources and failed with either gate's enable tied high
+
+With the write gate's enable tied to 1 the model reported ``bank 0 wclk
+edge with write enable 0 in the gated-clock window``, and with the read
+gate's, the ``rclk`` line.
+
+Average power at 900 MHz
+------------------------
+
+Release 1.5's clock-gated stage at 900 MHz measured 52.35 mW over the
+whole workload run, against 51.47 mW in the first layout of the mended
+RTL, before the output buffers were set beside their pins (run record
+Release 1.5). A clean checkout of that first commit, e82f50f, built again,
+measured 51.467 mW, its figure to the microwatt. The power check's figures
+and the instance table (``power/instances.tsv`` of each run) split the
+difference:
+
+===============================  ==========  ============  =============
+Figure, clock-gated stage        first       release 1.5   tree on the
+                                 (e82f50f)   (8956a22)     clock alone
+===============================  ==========  ============  =============
+average power                    51.47 mW    52.35 mW      51.34 mW
+clock network (power check)      3.59 mW     4.39 mW       3.55 mW
+buffers of the clock trees       383         757           374
+their power                      3.03 mW     4.01 mW       3.01 mW
+hold buffers                     6,120       6,912         6,742
+their power                      0.77 mW     0.94 mW       0.91 mW
+output buffers' power (1,493)    1.75 mW     1.39 mW       1.38 mW
+tree of ``clk``: buffers         365         739           354
+tree of ``clk``: leaf buffers    319         513           309
+tree of ``clk``: wire            20,059 um   21,877 um     19,653 um
+tree of ``clk``: skew at build   20.6 ps     20.8 ps       13.5 ps
+worst setup at SS, func          +155.8 ps   +144.0 ps     +125.1 ps
+worst hold at FF, func           11.00 ps    11.06 ps      11.06 ps
+===============================  ==========  ============  =============
+
+.. image:: r24_clock_tree_900.png
+
+.. image:: r24_clock_tree_trial.png
+
+The clock-gated stage at 900 MHz of release 1.5 (first picture) and of the
+trial (second), with the buffers of the clock trees marked in red, drawn
+by ``make readme_picture LAYOUT_PICTURE_DEF=build/cg/final.def
+LAYOUT_PICTURE_MARK='clkbuf_.*|clkload.*'`` on each build. Counted by the
+net that a buffer's name gives, the trees behind the RTL's own clock gates
+in the window, the rename output, the staging rows and the decode input
+have 315, 136, 59 and 45 buffers in release 1.5, against 113, 58, 38 and
+20 in the first layout and 113, 62, 38 and 20 in the trial; the tree of
+``clk`` itself has 160, 128 and 113. In the pictures the added buffers
+lie over the queue datapath below the register files.
+
+The clock trees account for the rise: 0.98 mW of their buffers' power
+against a 0.88 mW rise in all, while the output buffers beside their pins
+spend 0.36 mW less. Both layouts come from one synthesized netlist
+(sha256 b675b765a5e23312), and their placements before the clock tree
+differ only in the 1,493 output buffers and in 64 of 7,078 flops and
+clock gates, moved by 0.8 um at most. The tree builder, which times the
+data paths and spends skew on them within the 20 ps bound, built the
+``clk`` tree of release 1.5 from twice as many buffers, with smaller
+leaves, and with less setup slack after the ECOs than the first layout's
+(``tools/logs/clock_tree_900.txt``). The 1.0 GHz grade's tree in release
+1.5 has 332 buffers.
+
+The trial built the tree of the release 1.5 placement on the clock alone:
+354 buffers and 13.5 ps of skew, and the clock-gated stage at 51.34 mW,
+1.01 mW below release 1.5's and 0.45 mW below release 1.3's clock-gated
+layout (51.79 mW), on which release 1.4 was built. The setup and hold
+figures of the table are those of the clock-gated stage's last hold
+round, in the router's timer with the extraction that sign-off uses: the
+trial's worst setup at SS in the functional mode is +125.1 ps, 18.8 ps
+less than release 1.5's and 30.7 ps less than the first layout's, against
+a goal of 0. The trial's routed layout
+before the ECOs had no DRC violation and 4,062 tracks over the global
+router's reserve on 3,800 edges (release 1.5: 4,540 on 4,229). The trial
+was not carried through the spare stage or judged by sign-off, and the
+released layouts keep the tree that sign-off passed.
+
+Earlier stages' sign-off
+------------------------
+
+``make signoff_1_3`` was started on this build and stopped after three
+minutes. Both grades' builds checked the shared stamps of the clock-gating
+ECO's source copies at once, since the checkout was newer than the build,
+and removed each other's temporary file, and the check of the views then
+began to lay out the first stages again. Commit 149563d gives each make's
+temporary stamp file a name of its own. Every stamp and all eight final
+DEFs were checked again afterwards and equal the record run's; the
+average-power folders that the stopped run had emptied were made again
+by ``make average-cg-900``. ``make signoff_1_3``, ``signoff_1_2``,
+``signoff_1000`` and ``signoff_1_0`` remain unrun for release 1.5.

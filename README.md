@@ -65,8 +65,12 @@ the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
 of commit 82bb4df, gave SIGNOFF PASS on both (31 checks each, record 19 of 19) with every
 own check passing and exit 0 after 62 min 44 s; its eight final DEFs
 equal the record run's (`runs/r23_release_1_5.rst`). The
-commits after 82bb4df change documents, run records and the tool table
-only.
+commits after 82bb4df change documents, run records, the tool notes and
+the stamp rule of the Makefile, and add a switch for trials of the clock
+tree that is off by default; none changes a layout. The report targets
+that release 1.5 had not run, and the trace of its 900 MHz average power,
+ran on the record run's build from commit 78555ac
+(`runs/r24_release_1_5_reports.rst`).
 Hold at FF is 10.39 ps at 900 MHz and 11.04 ps at 1.0 GHz with no hold
 round in the spare stage. Average power over the whole workload run is
 52.41 mW at 900 MHz, 1.1% above release 1.4's 51.85 mW, and 56.28 mW
@@ -120,7 +124,7 @@ in the run table `runs/runs.csv`.
 | Memory BIST | March C- on nine macros through the TAP, with and without faults | passes | gate-level BIST passes | passes | passes | met |
 | Reset | no control output unknown after reset | passes | four-state check passes | passes | passes | met |
 | Full-drain power (bank phase), an estimate: macro power from a typical-only view | the spare stage at most 1.01 times the clock-gated stage it is built on | 74.81 mW (at most 75.50) | 75.45 mW (at most 75.50; clock-gated stage 75.39) | 82.36 mW (at most 83.11) | 81.69 mW (at most 82.42; clock-gated stage 81.61) | met |
-| Average power, whole workload run, an estimate as above | the spare stage at most 1.01 times the clock-gated stage | 51.85 mW (at most 52.31) | 52.41 mW, 1.1% over 1.4 (at most 52.87; clock-gated stage 52.35) | 56.91 mW (at most 57.41) | 56.28 mW, 1.1% under 1.4 (at most 56.76; clock-gated stage 56.20) | met; 1.4's bound of 52.31 mW is missed at 900 MHz |
+| Average power, whole workload run, an estimate as above | the spare stage at most 1.01 times the clock-gated stage | 51.85 mW (at most 52.31) | 52.41 mW, 1.1% over 1.4 (at most 52.87; clock-gated stage 52.35) | 56.91 mW (at most 57.41) | 56.28 mW, 1.1% under 1.4 (at most 56.76; clock-gated stage 56.20) | met; 1.4's bound of 52.31 mW is missed at 900 MHz: the clock tree doubled (Open items) |
 | Static IR drop at full drain, an estimate as above | 2.4% | 1.88% VDD, 1.91% VSS | 1.81% VDD, 1.81% VSS | 2.00% VDD, 1.95% VSS | 1.87% VDD, 2.06% VSS | met |
 | IR drop at 1.25 times scan-shift power | 3% | 0.69% VDD, 0.74% VSS | within 3%; worst rail VSS at 0.733% or 0.735% (one a grade, run side by side) | 0.69% VDD, 0.73% VSS | as at 900 MHz | met |
 | DRC, LVS, routing, antennas | clean | clean; the kit has no antenna rules | clean | clean | clean | met |
@@ -146,11 +150,16 @@ derate the macro at SS and FF by the kit's own corner spread
 - Average power over the whole workload run at 900 MHz is 52.41 mW, 1.1%
   over release 1.4's 51.85 mW, and misses release 1.4's bound of 52.31 mW;
   it meets the spare stage's bound on this layout, 1.01 times the
-  clock-gated stage (52.87 mW). In the first layout of the mended RTL,
-  before the output buffers moved to their pins, the clock-gated stage
-  measured 51.47 mW at 900 MHz and 56.59 mW at 1.0 GHz, against 52.35 and
-  56.20 mW now, so the move may cost the 900 MHz grade about 0.9 mW; the
-  cause has not been traced.
+  clock-gated stage (52.87 mW). The cause is the clock tree: on the same
+  netlist and, but for the output buffers, the same placement as the
+  first layout of the mended RTL (51.47 mW), the timing-driven tree
+  builder built the 900 MHz tree of `clk` from 739 buffers in place of
+  365, and their power rose by 0.98 mW. A trial that builds the tree on
+  the clock alone (`make cg_build_900 CTS_DATA_PATHS=0`) made it of 354
+  buffers, and the clock-gated stage measured 51.34 mW with +125.1 ps of
+  setup at SS; it was not carried through the spare stage or signed off,
+  and release 1.5 keeps its tree (`runs/r24_release_1_5_reports.rst`).
+  The 1.0 GHz tree has 332 buffers.
 - Hold at FF is 10.39 ps at 900 MHz; the worst end is a scan path between
   two fill-bus flops (`u_fill.stage2[29]` to `u_fill.stage2[22]`). The
   next change that loads a leaf net has 0.39 ps of hold to spend before
@@ -168,20 +177,25 @@ derate the macro at SS and FF by the kit's own corner spread
   pin. No macro works in shift (its enables are held off and every flop
   takes its scan input). As a stand-in, `make clock_gate_timing
   GATE_MODES=shift GATE_FREE_SCAN_EN=1` times a superset of the shift
-  paths with `scan_en` free; it was last run on release 1.3
-  (`runs/r17_clock_gates.rst`), not on release 1.5.
+  paths with `scan_en` free; on release 1.5 every slack is positive, and
+  the least at a macro is 12.8 ps of input hold at FF at 900 MHz
+  (`runs/r24_release_1_5_reports.rst`).
 - The locked bench cannot see a clock gate whose enable is stuck at 1, since
   only the macro sees the extra edges. The extra gated-clock bench catches
   it (`make cg_gate_cases`), but an extra bench does not count at a
-  release, so the release's mutant check would not. A test enable stuck at
+  release, so the release's mutant check would not; it passed on release
+  1.5's patched sources. A test enable stuck at
   0 is seen by no bench, since `scan_en` is low in every bench run but the
   shift check, where the macros are idle.
 - The untouched nets' capacitance cannot stay equal to the clock-gated
   stage's while the spares have wires, since they couple to the ECO's new
   wires. `make sp_parasitics` and `make sp_leaf_arrivals`, which measure
   that and the later clock arrival on the leaf nets that gained a spare
-  flop, were run on release 1.4 (`runs/r21_held_leaf_nets.rst`) and not
-  on release 1.5.
+  flop, ran on release 1.5 (`runs/r24_release_1_5_reports.rst`): every
+  untouched net keeps its resistors, and equals the clock-gated stage's
+  with the spares' new wires set back; the sinks of those leaf nets are
+  clocked up to 2.22 ps later at FF (900 MHz) and 1.98 ps (1.0 GHz),
+  against 1.29 ps in release 1.4, which sign-off's hold at FF includes.
 - A spare flop may not lie under held wiring, nor on a leaf net that
   clocks a flop with less than 13 ps of hold at FF; that rule leaves out
   188 of 477 flop-only leaf nets at 900 MHz and 159 of 283 at 1.0 GHz.
@@ -198,7 +212,10 @@ derate the macro at SS and FF by the kit's own corner spread
 - `make signoff_1_3`, `make signoff_1_2`, `make signoff_1000` and
   `make signoff_1_0` now judge the earlier stages of the release 1.5
   layout with the configurations of those releases, whose power goals
-  were set from the earlier layouts. They were not run for release 1.5.
+  were set from the earlier layouts. They were not run for release 1.5;
+  a start of `make signoff_1_3` on a build older than its checkout was
+  stopped when the check of the views began to lay out the first stages
+  again (`runs/r24_release_1_5_reports.rst`).
 - The 10 ps of hold margin is judged on the block alone; no chip-level
   flat timing run has been made.
 - Macro paths and macro power are estimates: the register file has a
