@@ -169,8 +169,10 @@ release 1.4            51.85 mW   56.91 mW   release run of 53fadd8
 
 The spare stage's bounds are 1.01 times the clock-gated stage of the same
 layout (52.87 and 56.76 mW); release 1.4's bound at 900 MHz, 52.31 mW, is
-missed by 0.10 mW. Whether the moved output buffers account for the
-0.88 mW rise at 900 MHz has not been traced; at 1.0 GHz the figure fell.
+missed by 0.10 mW. At 1.0 GHz the figure fell. The 0.88 mW rise at
+900 MHz comes from the clock tree, which the tree builder made of twice as
+many buffers after the output buffers moved (run record Release 1.5
+reports and the 900 MHz clock tree).
 
 Pins and straps
 ---------------
