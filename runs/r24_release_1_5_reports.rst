@@ -9,8 +9,8 @@ changed.
 The reports ran on the build of the record run of commit 8956a22 (run
 record Release 1.5), in ``build/sp``, ``build/cg`` and ``build/g1000``,
 from a checkout of commit 78555ac, whose layout inputs equal 8956a22's:
-before each run every stamp's hash was checked against its file, and the
-final DEFs against the record run's (``sp`` dc9ab3cdb2b96f89, ``g1000/sp``
+before the runs and again after them, every stamp's hash was checked
+against its file and the final DEFs against the record run's (``sp`` dc9ab3cdb2b96f89, ``g1000/sp``
 9a94f63b949f3cfb).
 
 Runs
