@@ -9,8 +9,9 @@ changed.
 The reports ran on the build of the record run of commit 8956a22 (run
 record Release 1.5), in ``build/sp``, ``build/cg`` and ``build/g1000``,
 from a checkout of commit 78555ac, whose layout inputs equal 8956a22's:
-before the runs and again after them, every stamp's hash was checked
-against its file and the final DEFs against the record run's (``sp`` dc9ab3cdb2b96f89, ``g1000/sp``
+before the runs, every stamp's hash was checked against its file and
+the final DEFs against the record run's, and again at the end (section
+Earlier stages' sign-off) (``sp`` dc9ab3cdb2b96f89, ``g1000/sp``
 9a94f63b949f3cfb).
 
 Runs
@@ -221,8 +222,11 @@ minutes. Both grades' builds checked the shared stamps of the clock-gating
 ECO's source copies at once, since the checkout was newer than the build,
 and removed each other's temporary file, and the check of the views then
 began to lay out the first stages again. Commit 149563d gives each make's
-temporary stamp file a name of its own. Every stamp and all eight final
-DEFs were checked again afterwards and equal the record run's; the
-average-power folders that the stopped run had emptied were made again
-by ``make average-cg-900``. ``make signoff_1_3``, ``signoff_1_2``,
+temporary stamp file a name of its own. The stopped run had begun the
+1.0 GHz hold rounds again and removed their intermediate database;
+``make GRADE=1000 hold_eco hold_eco_gds`` made it again, and its final
+DEF equals the record run's. The average-power folder that the stopped
+run had emptied was made again by ``make average-cg-900`` (52.346 mW, as
+before). Afterwards every stamp matched its file, and all eight final
+DEFs equal the record run's. ``make signoff_1_3``, ``signoff_1_2``,
 ``signoff_1000`` and ``signoff_1_0`` remain unrun for release 1.5.
