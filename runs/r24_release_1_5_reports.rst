@@ -35,6 +35,9 @@ tree on the clock      78555ac  ``make cg_build_900 CTS_DATA_PATHS=0``       354
 alone (trial)                   and ``make average-cg-900`` on a copy of     51.34 mW
                                 the record build
 CI                     78555ac  ``.ci/run``                                  pass, exit 0 after 570 s
+CI                     c25930e  ``.ci/run``                                  pass, exit 0 after 572 s
+earlier stages         056bf3e  ``make signoff_1_3``, ``signoff_1_2`` and    every check passes but ``record``, which
+                                ``signoff_1_0`` on a copy of the build       holds the earlier releases' figures
 =====================  =======  ===========================================  ==========================================
 
 ``CTS_DATA_PATHS`` is a switch of the tools include (``tools/README.rst``,
@@ -217,16 +220,75 @@ released layouts keep the tree that sign-off passed.
 Earlier stages' sign-off
 ------------------------
 
-``make signoff_1_3`` was started on this build and stopped after three
-minutes. Both grades' builds checked the shared stamps of the clock-gating
-ECO's source copies at once, since the checkout was newer than the build,
-and removed each other's temporary file, and the check of the views then
-began to lay out the first stages again. Commit 149563d gives each make's
-temporary stamp file a name of its own. The stopped run had begun the
-1.0 GHz hold rounds again and removed their intermediate database;
-``make GRADE=1000 hold_eco hold_eco_gds`` made it again, and its final
-DEF equals the record run's. The average-power folder that the stopped
-run had emptied was made again by ``make average-cg-900`` (52.346 mW, as
-before). Afterwards every stamp matched its file, and all eight final
-DEFs equal the record run's. ``make signoff_1_3``, ``signoff_1_2``,
-``signoff_1000`` and ``signoff_1_0`` remain unrun for release 1.5.
+``make signoff_1_3`` was first started on this build and stopped after
+three minutes. Both grades' builds checked the shared stamps of the
+clock-gating ECO's source copies at once, since the checkout was newer
+than the build, and removed each other's temporary file, and the check of
+the views then began to lay out the first stages again. Commit 149563d
+gives each make's temporary stamp file a name of its own. The stopped run
+had begun the 1.0 GHz hold rounds again and removed their intermediate
+database; ``make GRADE=1000 hold_eco hold_eco_gds`` made it again, and its
+final DEF equals the record run's. The average-power folder that the
+stopped run had emptied was made again by ``make average-cg-900``
+(52.346 mW, as before). Afterwards every stamp matched its file, and all
+eight final DEFs equal the record run's.
+
+The earlier stages were then judged on a copy of this build, with a
+checkout of commit 056bf3e: ``make signoff_1_3`` (33 min), then ``make
+signoff_1_2`` (50 min), which holds what ``make signoff_1000`` runs, then
+``make signoff_1_0`` (61 min). In ``make signoff_1_3`` the views of the
+clock-gated stage brought the stages before it up to date, and with the
+checkout newer than the build make laid out the first stages and the hold
+ECO of both grades again, although ``-o`` keeps the ECO's own databases:
+make still considers the prerequisites of a file that ``-o`` names. What
+made the first stage out of date was not found; ``make signoff_1_2`` then
+found every stage up to date. The stages so made again have the record run's
+final DEFs (``pnr`` dfe94f0fbd148376 and ``g1000/pnr`` f4d442d8a2f1abc9,
+``eco`` 7dd620fe4d15603d and ``g1000/eco`` 7854897cd414c9eb), so the
+judged databases are release 1.5's.
+
+==================  ====================  =========  ========  ==========  ========================
+Stage, grade        Configuration         setup SS   hold FF   full-drain  result
+                                                               power
+==================  ====================  =========  ========  ==========  ========================
+clock-gated, 900    ``uoq_cg.toml``       +144.0 ps  11.05 ps  75.38 mW    30 passed; record failed
+clock-gated, 1000   ``uoq_cg_1000.toml``  +91.7 ps   11.04 ps  81.61 mW    30 passed; record failed
+hold ECO, 900       ``uoq_eco.toml``      +178.3 ps  11.05 ps  75.57 mW    30 passed; record failed
+hold ECO, 1000      ``uoq_1000.toml``     +88.6 ps   11.04 ps  81.81 mW    30 passed; record failed
+layout, 900         ``uoq.toml``          +178.2 ps  7.18 ps   75.56 mW    29 passed; record failed
+==================  ====================  =========  ========  ==========  ========================
+
+Every check passed but ``record``, which compares a run's figures with
+those that ``runs/signoff.csv`` holds for the configuration, from the
+release that made it. These are the layouts of releases 1.3, 1.2 and
+1.0, and release 1.5's differ beyond the tolerance::
+
+    uoq-cg       fail excepted_endpoints: 7566, recorded as 7256 (within 0.02)
+                 fail setup_slack_ns: 0.14397, recorded as 0.098799 (within 0.0222)
+                 fail wire_length_um: 5.6801e+05, recorded as 5.8615e+05 (within 1.17e+04)
+    uoq-cg-1000  fail excepted_endpoints: 7568, recorded as 7244 (within 0.02)
+    uoq-eco      fail excepted_endpoints: 7422, recorded as 7112 (within 0.02)
+                 fail setup_slack_ns: 0.17826, recorded as 0.10559 (within 0.0222)
+                 fail wire_length_um: 5.68e+05, recorded as 5.8592e+05 (within 1.17e+04)
+    uoq-1000     fail excepted_endpoints: 7424, recorded as 7100 (within 0.02)
+    uoq          fail cell_area_um2: 6284.7, recorded as 6153.5 (within 123)
+                 fail excepted_endpoints: 7422, recorded as 7112 (within 0.02)
+                 fail setup_slack_ns: 0.17825, recorded as 0.1056 (within 0.0222)
+                 fail wire_length_um: 5.6794e+05, recorded as 5.8513e+05 (within 1.17e+04)
+
+The goals of those releases, power among them, passed; release 1.0's
+configuration has no goal on hold, and the 900 MHz layout before the hold
+ECO has 7.18 ps at FF (release 1.0 itself had 2.0 ps, and the hold ECO of
+release 1.1 first brought hold to 10 ps). The mutant check caught 30 of
+30 in each and every control at 900 MHz; at 1.0 GHz it left control
+survivor 90 (``u_queue.u_rename_output.clear`` stuck at 0 in the
+window's head index), one of the three that ``make mutant-proofs``
+proves equivalent. Beside the sign-off runs, the own checks passed on all
+five netlists, and the equivalence, the views and the average power on
+both clock-gated stages::
+
+    PASS check_average_power: uoq-average-cg-900 52.35 mW against uoq-average-released-900 72.72 mW, 28.0% lower, limit 57.70 mW (at most 57.70 mW and 0.80 of the released)
+    PASS check_average_power: uoq-average-cg-1000 56.20 mW against uoq-average-released-1000 78.92 mW, 28.8% lower, limit 63.14 mW (at most 63.60 mW and 0.80 of the released)
+
+The copy's eight final DEFs equal the record run's after the three
+runs.

@@ -46,3 +46,8 @@ r23_release_1000,82bb4df,signoff,24,32985,0.089,0,0.011,,0,,"release 1.5 at 1.0 
 r24_reports,78555ac,reports,24,,,,,,,,"release 1.5 report targets on the record build of 8956a22: sp_parasitics pass on both grades; leaf-net sinks clocked at most 2.22 ps (900 MHz) and 1.98 ps (1.0 GHz) later at FF; shift with scan_en free, every slack positive; cg_gate_cases pass"
 r24_first_layout,e82f50f,clock-gated,24,,0.156,0,0.011,4226,0,,"first layout of the mended RTL built again to the clock-gated stage at 900 MHz: average power 51.467 mW as first measured; clk tree of 365 buffers against release 1.5's 739"
 r24_tree_trial,78555ac,clock-gated,24,,0.125,0,0.011,4062,0,,"trial, not signed off: release 1.5's 900 MHz placement with the clk tree built on the clock alone (CTS_DATA_PATHS=0): 354 buffers; clock-gated stage average power 51.34 mW against 52.35 mW"
+r24_stage_1_3_900,056bf3e,signoff,24,,0.144,0,0.011,,0,,"release 1.5's clock-gated stage at 900 MHz judged by release 1.3's signoff/uoq_cg.toml (make signoff_1_3 on a copy of the record build): 30 passed, record failed against release 1.3's figures; own checks, equivalence, views, average power pass"
+r24_stage_1_3_1000,056bf3e,signoff,24,,0.092,0,0.011,,0,,"the same for 1.0 GHz with signoff/uoq_cg_1000.toml: 30 passed, record failed; control survivor 90 (proved equivalent)"
+r24_stage_1_2_900,056bf3e,signoff,24,,0.178,0,0.011,,0,,"release 1.5's hold-ECO stage at 900 MHz judged by release 1.2's signoff/uoq_eco.toml (make signoff_1_2): 30 passed, record failed; own checks pass"
+r24_stage_1_2_1000,056bf3e,signoff,24,,0.089,0,0.011,,0,,"the same for 1.0 GHz with signoff/uoq_1000.toml: 30 passed, record failed; own checks pass"
+r24_stage_1_0_900,056bf3e,signoff,24,,0.178,0,0.007,,0,,"release 1.5's 900 MHz layout before the hold ECO judged by release 1.0's signoff/uoq.toml (make signoff_1_0): 29 passed, record failed; hold at FF 7.18 ps, which that configuration does not bound"

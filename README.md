@@ -69,7 +69,8 @@ commits after 82bb4df change documents, run records, the tool notes and
 the stamp rule of the Makefile, and add a switch for trials of the clock
 tree that is off by default; none changes a layout. The report targets
 that release 1.5 had not run, and the trace of its 900 MHz average power,
-ran on the record run's build from commit 78555ac
+ran on the record run's build from commit 78555ac, and the sign-off of
+the earlier stages on a copy of it from commit 056bf3e
 (`runs/r24_release_1_5_reports.rst`).
 Hold at FF is 10.39 ps at 900 MHz and 11.04 ps at 1.0 GHz with no hold
 round in the spare stage. Average power over the whole workload run is
@@ -210,12 +211,15 @@ derate the macro at SS and FF by the kit's own corner spread
   exception that matches no change. The leaf nets are listed in
   `build/sp/placed.nets`, and the tables name the spares.
 - `make signoff_1_3`, `make signoff_1_2`, `make signoff_1000` and
-  `make signoff_1_0` now judge the earlier stages of the release 1.5
-  layout with the configurations of those releases, whose power goals
-  were set from the earlier layouts. They were not run for release 1.5;
-  a start of `make signoff_1_3` on a build older than its checkout was
-  stopped when the check of the views began to lay out the first stages
-  again (`runs/r24_release_1_5_reports.rst`).
+  `make signoff_1_0` judge the earlier stages of the release 1.5 layout
+  with the configurations of those releases. Run on a copy of the record
+  build, every check passed on every stage but `record`, which compares
+  the figures with those recorded for the earlier releases' layouts, and
+  fails on each (`runs/r24_release_1_5_reports.rst`). On a build older
+  than its checkout, `make signoff_1_3` laid out the first stages and the
+  hold ECO again, to the same DEFs, because make still brings the stages
+  before a database that `-o` keeps up to date; why the first stage was
+  out of date was not found.
 - The 10 ps of hold margin is judged on the block alone; no chip-level
   flat timing run has been made.
 - Macro paths and macro power are estimates: the register file has a
@@ -240,10 +244,10 @@ content of one of its inputs changes, not its date.
 | Command | What it does |
 |---|---|
 | `make signoff` | release 1.5 of both grades from the sources, side by side: synthesis, layout to GDS and the hold ECO (hold rounds at 1.0 GHz), the clock-gating ECO on that database with the patched RTL's synthesis, then the spare-cell ECO on the clock-gated database with its GDS and hand-off views; then the whole sign-off run on `signoff/uoq_sp.toml` and `signoff/uoq_sp_1000.toml`, and beside it the own checks on each spare netlist, the spare reach, its equivalence with the patched RTL, `make check-views` on its views and the average power of the clock-gated and the spare stage; fails if any part fails |
-| `make signoff_1_3` | the clock-gated stage of both grades, judged by release 1.3's configurations `signoff/uoq_cg.toml` and `signoff/uoq_cg_1000.toml` with the own checks, equivalence, views and the average power of the hold-ECO and the clock-gated stage (not run for release 1.5) |
-| `make signoff_1_2` | the hold-ECO stage of both grades, judged by release 1.2's configurations `signoff/uoq_eco.toml` and `signoff/uoq_1000.toml`, with the own checks on each grade's netlist (not run for release 1.5) |
-| `make signoff_1000` | the 1.0 GHz grade's hold stage alone, with the 900 MHz hold stage that its frozen check compares with (not run for release 1.5) |
-| `make signoff_1_0` | the 900 MHz layout without the ECO, judged by release 1.0's configuration `signoff/uoq.toml` (not run for release 1.5) |
+| `make signoff_1_3` | the clock-gated stage of both grades, judged by release 1.3's configurations `signoff/uoq_cg.toml` and `signoff/uoq_cg_1000.toml` with the own checks, equivalence, views and the average power of the hold-ECO and the clock-gated stage (run on release 1.5: all but `record` pass) |
+| `make signoff_1_2` | the hold-ECO stage of both grades, judged by release 1.2's configurations `signoff/uoq_eco.toml` and `signoff/uoq_1000.toml`, with the own checks on each grade's netlist (run on release 1.5: all but `record` pass) |
+| `make signoff_1000` | the 1.0 GHz grade's hold stage alone, with the 900 MHz hold stage that its frozen check compares with (its part of `make signoff_1_2` ran on release 1.5) |
+| `make signoff_1_0` | the 900 MHz layout without the ECO, judged by release 1.0's configuration `signoff/uoq.toml` (run on release 1.5: all but `record` pass) |
 | `make GRADE=1000 <target>` | any target below for the 1.0 GHz grade, in `build/g1000` |
 | `make hold_eco`, `make hold_eco_gds` | the hold ECO on the finished 1.0 database, into `build/eco`; with `GRADE=1000` the grade's hold rounds, into `build/g1000/eco` |
 | `make cg_sources` | the RTL and register-file model of release 1.3: `eco/clock_gating_rtl.patch` and `eco/clock_gating_model.patch` applied to copies in `build/cg_src` |
