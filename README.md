@@ -184,9 +184,9 @@ derate the macro at SS and FF by the kit's own corner spread
 - The locked bench cannot see a clock gate whose enable is stuck at 1, since
   only the macro sees the extra edges. The extra gated-clock bench catches
   it (`make cg_gate_cases`), but an extra bench does not count at a
-  release, so the release's mutant check would not; it passed on release
-  1.5's patched sources. A test enable stuck at
-  0 is seen by no bench, since `scan_en` is low in every bench run but the
+  release, so the release's mutant check would not; the extra bench
+  passed on release 1.5's patched sources and failed with either gate's
+  enable tied high. A test enable stuck at 0 is seen by no bench, since `scan_en` is low in every bench run but the
   shift check, where the macros are idle.
 - The untouched nets' capacitance cannot stay equal to the clock-gated
   stage's while the spares have wires, since they couple to the ECO's new
